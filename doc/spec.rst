@@ -1,0 +1,566 @@
+=================================
+dcs_top event scheduler
+=================================
+
+.. sectnum::
+
+Function
+========
+
+The block ``dcs_top`` is one event scheduler of the qubit control chip. It takes one
+64-bit measurement result per core cycle from the readout discriminator on its west
+edge and runs a four-lane coprocessor step on it. The resulting 8-bit syndrome selects a
+decode entry, which gives one branch address for each of eight channels. Each channel
+reads one precompiled event word from its own branch memory and writes it into its
+pending window, and the window issues the event to the pulse generator on the east edge
+when the time counter reaches the event time. A register port on the south edge, clocked
+by ``reg_clk``, loads the tables and reads status. The sustained rate is one result in
+and eight events out per cycle.
+
+The block is built in ASAP7 as one flat level at 850 MHz (``func_hi``) and 625 MHz
+(``func_lo``). It holds about 50,000 placed cells and 12 SRAM macros. A flat tree is
+used because the insertion limit of 350 ps has to be met from one clock pin.
+
+The ports, word formats, register map and port protocols are given in the interface
+document (interface.rst). This document gives the design behind them.
+
+Units
+=====
+
+The design is divided into the units below, one module per file. SRAMs, clock gates,
+clock muxes and synchronizers are reached only through the wrappers of section 12.
+
+=================  ====================================================  ===========================
+Unit               Module (instance)                                     Contents
+=================  ====================================================  ===========================
+Clock and reset    ``clock_control`` (``u_clock_control``)               PLL select synchronizers,
+                                                                         clock gates, OR stage,
+                                                                         test muxes, reset
+                                                                         synchronizers
+Host port          ``host_port`` (``u_host_port``)                       ``reg_clk`` side of the
+                                                                         register port
+Host access        ``host_access`` (``u_host_access``)                   Core side of the
+                                                                         handshake, direct
+                                                                         registers, slot requests
+Result intake      ``result_intake`` (``u_intake``)                      West port register,
+                                                                         ``res_ready``, hold
+                                                                         register, slot admission,
+                                                                         history SRAMs
+Coprocessor        ``coprocessor``, ``coproc_lane`` (``u_coprocessor``)  Rule table and register
+                                                                         file in flops, four lanes
+Decode lookup      ``decode_lookup`` (``u_decode``)                      Two 256x32 decode SRAMs
+Branch store       ``branch_store`` (``u_branch``)                       Eight 256x64 branch SRAMs,
+                                                                         BR and EV slot registers
+Event queue        ``event_queue`` (``g_channel[c].u_queue``)            EV register, window, WR
+                                                                         and hold request of one
+                                                                         channel
+Dispatch           ``dispatch_channel`` (``g_channel[c].u_dispatch``)    Head compare, east output
+                                                                         register and miss counter
+                                                                         of one channel
+Time counter       ``time_counter`` (``u_time``)                         32-bit time counter
+=================  ====================================================  ===========================
+
+The size parameter is ``PENDING_ENTRIES`` (N) in ``dcs_pkg``, planned at 8 and accepted
+from 6 to 12. It is set once after the first synthesis so that the placed cell count
+comes nearest 50,000. Rates and loop latency do not depend on it.
+
+Pipeline
+========
+
+Every accepted result passes through the nine stages below. Edge En is the clock edge
+at which a stage registers its result, counted from E0, where the west port register
+captures the result.
+
+====  =====  ==================================  ===============================================
+Edge  Stage  Module                              Work
+====  =====  ==================================  ===============================================
+E0    IN     ``result_intake``                   West port register captures ``res_data`` or a
+                                                 host slot
+E1    OP     ``coprocessor``, ``result_intake``  Rule table read by rule number and lane
+                                                 operations registered. History SRAM clocked
+                                                 with the IN content (a result write or a host
+                                                 read).
+E2    EX     ``coprocessor``                     Four lanes read the register file, execute and
+                                                 write back. Lane results and syndrome
+                                                 registered.
+E3    LK     ``decode_lookup``                   Both decode SRAMs clocked with the syndrome.
+                                                 Timestamp and slot registered alongside.
+E4    DC     ``decode_lookup``                   Decode data registered as eight branch
+                                                 addresses with the timestamp
+E5    BR     ``branch_store``                    Each branch SRAM clocked with its channel
+                                                 address
+E6    EV     ``event_queue``, ``branch_store``   Branch word registered at its queue with event
+                                                 time T = timestamp + offset
+E7    WR     ``event_queue``                     Window insert or rewrite and slack check
+E8    DS     ``dispatch_channel``                Head compared with the time counter and issued
+                                                 into the east output register
+====  =====  ==================================  ===============================================
+
+The loop latency is counted from the cycle in which a result stands on the west pins
+with ``res_valid`` and ``res_ready`` high to the cycle in which its event stands on the
+east pins. The first of these cycles ends at E0. E1 to E8 follow at one edge per cycle,
+and the event is in the east output register from E8, so it stands on the east pins in
+the ninth cycle after the first. The loop latency is therefore 9 cycles against the
+specification's limit of 10. The spare cycle is kept for a distribution register on
+the branch address or on the event bus, which is added only when a run shows the need.
+An on-time event reaches this latency when its time is exactly one more than the counter
+value in its WR cycle. A late event issues at the same edge with its late flag set.
+
+The register file is written at E2 and read in the EX stage of the next result, so
+back-to-back dependent results need no bypass. The SRAM read paths set the stage
+lengths. At 850 MHz the branch SRAM output appears about 240 ps after E5 (218 ps in the
+typical-only model with a 10% derate). With 35 ps of setup uncertainty this leaves about
+900 ps, less the flop setup, for the route to the queue and the 32-bit add of the event
+time. The DC register drives the branch addresses with about 1,090 ps, less its own
+clock-to-output delay, for the route to the eight macros after the 50 ps macro setup and
+the uncertainty.
+
+Data formats
+============
+
+A result holds a 32-bit timestamp, an 8-bit qubit index Q, 16 outcome bits O, a 4-bit
+rule number and an end-of-round flag. Its low 32 bits form the history entry. A rule word
+holds one 8-bit field for each lane (a 4-bit operation and a 4-bit register number). A
+decode entry is the pair of 32-bit words read from both tables at the syndrome, with
+one 8-bit branch address per channel. A branch word holds a 16-bit time offset, a 12-bit
+waveform ID, a 16-bit phase, a 12-bit amplitude index, a 4-bit tag, a valid bit and a
+rewrite bit. An issued event carries the low 16 bits of the event time, the waveform,
+phase, amplitude and tag of its entry and a late flag. The bit positions of every word
+are given in section 2 of the interface document.
+
+Coprocessor
+===========
+
+The OP stage reads the rule word selected by the result's rule number, and each of the
+four lanes takes an operation and a register number from its own field of that word. Each
+lane reads R = RF[reg] and produces a 32-bit value y as listed below.
+
+========  ========  ============================================  ==============
+Op        Name      y                                             Writes RF[reg]
+========  ========  ============================================  ==============
+0         NOP       ``R``                                         no
+1         PAR       ``{31'b0, ^(O & R[15:0])}``                   no
+2         POPC      ``{27'b0, popcount(O & R[15:0])}``            no
+3         MATCH     ``{31'b0, ((O ^ R[15:0]) & R[31:16]) == 0}``  no
+4         ADD       ``R + {16'b0, O}``                            yes
+5         INC       ``R + 1``                                     yes
+6         SHPAR     ``{R[30:0], ^O}``                             yes
+7         XOR       ``R ^ {16'b0, O}``                            yes
+8         CLR       ``32'b0``                                     yes
+9         LTU       ``{31'b0, {16'b0, O} < R}`` (unsigned)        no
+10        QBIT      ``{31'b0, R[Q[4:0]]}``                        no
+11        QSET      ``R | (32'b1 << Q[4:0])``                     yes
+12 to 15  reserved  ``R``                                         no
+========  ========  ============================================  ==============
+
+All lanes of a result read the register file as it was before that result's own writes.
+When two or more lanes write one register in the same cycle, the value of the
+highest-numbered lane is written. The syndrome is
+S = {y3[1:0], y2[1:0], y1[1:0], y0[1:0]}, and it selects decode entry S.
+
+Pending window and dispatch
+===========================
+
+Each channel has a window of N entries in flops. An entry holds a valid bit, the 32-bit
+event time, waveform, phase, amplitude, tag and a late bit, 78 bits in all. Entries 0 to
+count-1 are valid and sorted by time, with entry 0 as the head and ties in arrival order.
+Every time comparison uses the signed difference ``sd(a, b) = $signed(a - b)`` on 32 bits,
+so the order holds across the wrap of the counter. C is the counter value in the cycle.
+
+Dispatch
+--------
+
+A channel issues in every cycle in which ``!pause & valid[0] & sd(C, time[0]) >= 0``. At
+the edge, ``evt_valid[c]`` is set, ``evt_data`` takes entry 0 with its late flag set to
+``late[0] | (sd(C, time[0]) > 0)``, and entry 0 leaves the window. Without an issue
+``evt_valid[c]`` is cleared and ``evt_data`` holds. A dispatch miss is counted when an
+entry issues after its time without its late bit already set
+(``!late[0] & sd(C, time[0]) > 0``). An on-time entry that is delayed behind a late one,
+or behind another entry of the same time, is therefore issued with the late flag and
+counted.
+
+Window write
+------------
+
+The WR stage acts in a cycle where ``hold_q`` is low and the EV word of the channel is a
+result word with its valid bit set. A word with the rewrite bit clear is inserted. It is
+on time when ``sd(T, C) >= 1`` and is marked late otherwise.
+
+A word with the rewrite bit set looks for its target, which is the lowest-indexed valid
+entry with the same tag (the earliest entry of that tag). When a target exists and is not
+entry 0 issuing in the same cycle, the target is removed and the word is inserted in
+order, on time when ``sd(T, C) >= 1``. When there is no target, or the target is entry 0
+issuing in that cycle, the word is inserted in order and marked late whatever its time.
+
+An insert in order places the new entry after every remaining entry e with
+``sd(T, e.time) >= 0`` and before the rest. A WR miss is counted when the new entry is
+marked late. Late words are never dropped. Both WR and dispatch use the window as it
+stands at the start of the cycle, so removing the issued head, removing a rewrite target
+and inserting can all happen at one edge, and a new word can issue in the next cycle at
+the earliest.
+
+Miss counters
+-------------
+
+Each channel has a 16-bit miss counter, saturating at 0xFFFF, and a sticky bit. In one
+cycle the counter adds the number of misses of that cycle, which is 2 when a WR miss and a
+dispatch miss coincide. Any miss sets the sticky bit. A host clear resets both at the edge
+of the access, and misses of the same cycle are then counted from zero.
+
+Pipeline hold
+=============
+
+Flow control is one register, ``hold_q``. While it is high the stage registers IN to EV and
+the history, decode and branch SRAMs receive no clock edge, the rule table and register
+file are not written, and WR does nothing. The windows, their counts, dispatch, the time
+counter and the miss counters stay on the free-running core clock, so the windows drain
+and the hold releases. No result or event is dropped for lack of space.
+
+Each stage register and each SRAM of the held stages sits behind a ``clock_gate`` whose
+enable is ``!hold_q``. An SRAM whose clock does not pulse keeps its read data at the macro
+output, so a read that a hold interrupts is still valid when the hold ends and is not
+repeated. The hold rule is exact and is evaluated for each channel c in every cycle:
+
+* The incoming word is the held EV word when ``hold_q`` is high, and otherwise the word
+  that enters EV at this edge (the branch SRAM output when BR holds a result).
+  ``present`` says that there is such a word, and ``valid``, ``rewrite`` and the tag are
+  its fields.
+* ``tag_present_c`` is true when a valid entry of window c has the word's tag, not
+  counting entry 0 when it issues in this cycle.
+* ``need_c = present & valid & !(rewrite & tag_present_c)``.
+* ``count_after_c = count_c + add_c - issue_c``, where ``add_c`` is 1 when WR adds an entry
+  in this cycle (an insert, or a rewrite without a usable target) and 0 otherwise.
+* ``hold_next`` is the OR over the channels of ``need_c & (count_after_c == N)``, and
+  ``hold_q`` takes it at the edge. Core reset clears it.
+
+The pipeline therefore holds only when a word that adds an entry meets a window that will
+be full. A rewrite of a pending entry never holds, and a program whose windows never need
+more than N entries never holds. The hold is shared by all channels, so while one channel
+holds, the words of the other channels wait in EV with it.
+
+``res_ready`` is a register loaded with ``!pause_q & !hold_next & !slot_next`` while the
+core is out of reset. It is loaded from the same next state as ``hold_q``, so it is low in
+every cycle in which ``hold_q`` is high and no result can arrive at a held IN stage. No skid
+buffer is needed. The hold path runs from the branch SRAM outputs through the tag compare
+to ``hold_q`` and ``res_ready`` in one cycle, so ``hold_q`` drives the gate enables through
+one inverter only.
+
+Register port crossing
+======================
+
+``host_port`` on ``reg_clk`` and ``host_access`` on the core clock exchange each access by
+a four-phase level handshake. ``req_lvl`` rises with the address, direction and write data
+held, the core carries out the access, ``ack_lvl`` rises with the read data held,
+``req_lvl`` falls and ``ack_lvl`` falls. Each level passes a two-flop ``sync_cell`` on the
+receiving clock. A new request is raised only when the synchronized ``ack_lvl`` is low.
+Each domain also receives the other's synchronized reset, so a reset of one side alone
+leaves both sides idle and in phase (section 14).
+
+Direct registers (ID to MISS_COUNT) are served by ``host_access`` in the core domain
+without a slot, as are ignored writes and unmapped accesses. Every other access takes a
+slot.
+
+Host slots
+==========
+
+Host accesses to the rule table, register file and SRAMs travel down the pipeline in a
+slot. ``host_access`` raises a slot request, and intake computes
+``slot_next = request & !hold_next & !slot_go_q`` and registers it in ``slot_go_q``. In a
+cycle where ``slot_go_q`` is high, ``res_ready`` is low and ``hold_q`` is low, so IN captures
+the slot at the end of the cycle and ``host_access`` drops its request at the same edge.
+
+A slot travels IN to EV like a result, is held like a result, and meets each memory at
+the stage that owns its port. The table below lists where each memory is accessed.
+
+=============  =====  ========================  ===============
+Memory         Stage  Access                    Read data taken
+=============  =====  ========================  ===============
+Rule table     OP     Write at E1               E1
+History SRAMs  OP     Read only, clocked at E1  E2
+Register file  EX     Write at E2               E2
+Decode SRAMs   LK     Clocked at E3             E4
+Branch SRAMs   BR     Clocked at E5             E6
+=============  =====  ========================  ===============
+
+A slot completes when it leaves EV after E6, and its read data then returns to
+``host_access``. Write data comes from the ``wdata_q`` and ``stage_q`` registers of
+``host_access``, which stay stable while the slot is in flight because only one access is
+open at a time. A branch word or a decode entry is written whole in one slot from STAGE
+and the write data, so a result never sees half of an entry. Memory accesses of results
+and slots happen in pipeline order.
+
+After a ``reg_clk`` domain reset, a slot still in the pipeline is marked cancelled. Its
+response is discarded and no new access starts until it has returned.
+
+History banks
+=============
+
+Each result writes its low 32 bits at OP into the filling history bank at the write
+pointer, and the pointer advances, wrapping at 256. A result with the end-of-round flag
+makes the other bank the filling bank and clears the pointer. HIST_ROUND then records
+the completed bank and the number of entries written in the round (saturating at 256)
+and sets its valid bit. The completed bank is overwritten only after the next round
+ends, so the host has one round to read it.
+
+Pause, rate switch and time counter
+===================================
+
+The time counter is 32 bits wide and counts up by one at every edge unless ``pause_q`` is
+high. A host TIME write loads it at the edge of the access, and the load takes precedence
+over counting. Its reset value is 0.
+
+``pause_q`` (CONTROL.PAUSE) lowers ``res_ready`` at the next edge and stops dispatch and
+the time counter. The pipeline, WR, the hold and host slots keep running. STATUS.PAUSED is
+``pause_q`` delayed by one edge, so when it reads 1 neither port carries a transfer.
+
+The core clock source is changed only while the block is paused, in this order:
+
+1. Set CONTROL.PAUSE and wait until STATUS.PAUSED reads 1.
+2. Change ``rate_sel``.
+3. Wait at least 8 cycles of the slower clock.
+4. Reload TIME if the time base of the neighbours requires it.
+5. Clear CONTROL.PAUSE.
+
+The select synchronizers turn the old source off within 3 of its cycles and the new one on
+within 3 of its own, so the switch ends within 6 cycles of the slower clock. The wait of
+8 cycles leaves 2 cycles of margin. Neighbours that switch on other edges see no transfer,
+because both ports are idle while paused. When TIME is reloaded, events whose time fell
+within the pause are issued after it with the late flag and counted as misses.
+
+Memories
+========
+
+All twelve SRAMs are fakeram macros of the kit, single port, with registered read data
+218 ps after the clock edge and 50 ps of setup and hold on every input. The model is
+typical only, so timing applies a 10% derate and the figures that rest on it are
+estimates. The pins are on the left edge of the LEF view on M4, and the macros obstruct M1
+to M4. The table gives the placement of each group.
+
+=============================  ===================  ============  =====  ========================
+Group                          Macro                Size (um)     Count  Orientation
+=============================  ===================  ============  =====  ========================
+History (``u_intake``)         ``fakeram7_256x32``  8.36 x 42.0   2      MY, pins east toward
+                                                                         intake
+Decode (``u_decode``)          ``fakeram7_256x32``  8.36 x 42.0   2      R0, pins west toward the
+                                                                         coprocessor
+Branch, channels 0, 2, 4, 6    ``fakeram_256x64``   16.72 x 42.0  4      MY, pins east toward the
+                                                                         queues
+Branch, channels 1, 3, 5, 7    ``fakeram_256x64``   16.72 x 42.0  4      R0, pins west toward the
+                                                                         queues
+=============================  ===================  ============  =====  ========================
+
+The macro area is 4 x 351.12 um2 plus 8 x 702.24 um2, or 7,022 um2. The kit model makes the
+read data unknown after an edge with the chip enable low, so a macro is clocked only when
+its stage holds an access or a result. The wrappers map to kit cells as listed below.
+
+================================  ==============================================================
+Wrapper                           Implementation
+================================  ==============================================================
+``clock_gate``                    ``ICGx1_ASAP7_75t_SL`` (``u_icg``), test enable on
+                                  ``scan_enable``
+``clock_mux2``                    One INV and three NAND2 cells in SLVT, output cell ``u_out``
+``clock_or2``                     An INV on each input and a NAND2 in SLVT, output cell
+                                  ``u_out``
+``sync_cell``, ``reset_sync``     Two behavioural flops, without reset
+``sram_256x32``, ``sram_256x64``  ``fakeram7_256x32`` and ``fakeram_256x64`` (``u_ram``)
+================================  ==============================================================
+
+Clocks and modes
+================
+
+The core clock is made in ``clock_control``. Each of ``pll_a_clk`` and ``pll_b_clk`` passes
+an ICG whose enable comes from a two-flop synchronizer on its own clock. The enables are
+cross-coupled, so a source is enabled only after the other is seen disabled, and the two
+gated clocks are combined by an OR of matched inverting cells. A test mux then selects
+``scan_clk`` when ``scan_mode`` is high. The ``reg_clk`` path has one test mux. The four
+select flops have no reset. They settle once both PLLs run, with the unselected side at 0.
+The clocks defined by the constraints are listed below.
+
+============  ======================  ========================  ===================================
+Clock         Period                  Modes                     Source
+============  ======================  ========================  ===================================
+``pll_a``     1176.47 ps              all                       Port ``pll_a_clk``
+``pll_b``     1600 ps                 all                       Port ``pll_b_clk``
+``core_clk``  1176.47 ps or 1600 ps   ``func_hi``, ``func_lo``  Generated at the output of
+                                                                ``u_core_mux``, master ``pll_a`` in
+                                                                ``func_hi`` and ``pll_b`` in
+                                                                ``func_lo``
+``reg_clk``   10 ns                   ``func_hi``, ``func_lo``  Port ``reg_clk``
+``scan_clk``  10 ns                   ``scan_shift``            Port ``scan_clk``, both trees
+============  ======================  ========================  ===================================
+
+The three modes use one netlist and one layout, as listed below. In the functional modes
+``scan_mode`` and ``scan_enable`` are held at 0 by case analysis, and the enable of the
+unselected gate is held off at its synchronizer output.
+
+==============  =====================  =====================  ================================
+Mode            Core tree              Register tree          Use
+==============  =====================  =====================  ================================
+``func_hi``     ``pll_a``, 850 MHz     ``reg_clk``, 100 MHz   Main mode, power and IR analysis
+``func_lo``     ``pll_b``, 625 MHz     ``reg_clk``, 100 MHz   Low rate
+``scan_shift``  ``scan_clk``, 100 MHz  ``scan_clk``, 100 MHz  Shift through both trees
+==============  =====================  =====================  ================================
+
+The half period of ``pll_a`` is 588.24 ps, so the specification's floor of 588 ps for a
+phase at the mux output leaves 0.24 ps for duty loss in the mux cells. The matched
+inverting cells of the OR stage keep the loss small. The loss is measured on the netlist
+with SDF at SS and FF, and a phase under 588 ps is reported as a miss with its figure.
+
+Resets
+======
+
+Each domain has its own active-low asynchronous reset input. A two-flop ``reset_sync`` on
+the domain's clock synchronizes both assertion and release, so the logic and the outputs
+of a domain enter and leave reset on one edge of their own clock and never change between
+edges. The flops use the synchronized reset synchronously, because no ASAP7 scan flop has
+an asynchronous reset. In ``scan_mode`` the synchronizers are bypassed and the reset ports
+drive the domains directly. A reset must be held for at least 4 cycles of its domain's
+clock, and that clock must run during the reset. A core reset must also last at least 4
+cycles of ``reg_clk`` so that the host port sees it. The effect of each reset is listed
+below.
+
+==============  ===========================================================================
+Reset           Effect
+==============  ===========================================================================
+``core_rst_n``  Clears the pipeline, slots, hold, windows and counts, time counter, miss
+                counters, CONTROL, STAGE, handshake state, fill bank, history pointer and
+                HIST_ROUND. The rule table and register file are cleared to zero,
+                ``res_ready`` and ``evt_valid`` go low and ``evt_data`` goes to zero. SRAM
+                contents are kept. The host port keeps ``host_ack`` low, and a pending
+                request waits until the core is released.
+``reg_rst_n``   Clears ``host_port``, with ``host_ack`` low and ``host_rdata`` zero. The core
+                clears its side of the handshake and cancels a slot in flight, and its
+                logic otherwise runs on.
+==============  ===========================================================================
+
+An access that the core had completed before a core reset, but whose acknowledge had not
+reached the host port, is carried out again after release. Every write is idempotent
+except a TIME load, which then takes effect twice.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.3 tall to 1 wide at the specification's 53% utilization
+(cells, taps and macros over the core). The first estimate is 7,000 um2 of standard cells
+and 7,022 um2 of macros, which gives a core of (7,000 + 7,022) / 0.53, about 26,500 um2.
+At 1.3 to 1 this is about 143 um wide by 186 um tall. These sizes are re-derived from the
+first synthesis and the chosen N, and the outline is then fixed at RTL freeze.
+
+Data flows west to east through five vertical strips. The macro columns take their
+widths from the LEF sizes plus a 2 um keep-out on each pin side. The queue strip is sized
+for 12 entries, where the window flops (7,488 scan flops of 0.36 um2) and their insert
+selects take about 3,700 um2, or 49% of the strip, and the compare logic brings the local
+density to about 55%. The west and center strips share the remaining 54 um. The strips
+are listed from west to east.
+
+========  =======  =============================================================================
+Strip     Width    Contents
+========  =======  =============================================================================
+West      18 um    West pins at mid-height, intake logic, history SRAMs stacked flush with the
+                   west core edge above the pins (8.36 um plus the 2 um keep-out)
+Center    36 um    Rule table, lanes, register file, host access, ``host_port`` at the south
+                   edge, clock mux cluster at the north edge by the clock pins
+Column A  29.1 um  Decode SRAMs stacked at mid-height, back to back with the branch SRAMs of
+                   channels 0, 2, 4 and 6 (8.36 + 16.72 um plus 2 um on each pin side)
+Queue     41 um    Branch address bus, eight event queues and dispatch channels in four rows,
+                   each row beside its two branch SRAMs
+Column B  18.7 um  Branch SRAMs of channels 1, 3, 5 and 7 flush with the east core edge (16.72
+                   um plus 2 um), rows aligned with column A
+========  =======  =============================================================================
+
+The four branch rows (4 x 42 = 168 um) are stacked without gaps and flush with the north
+core edge, which leaves 18 um of rows at the south, above the 14 um below which a sliver
+of rows would be left unusable. Each macro carries a hard keep-out of 2 um on its exposed
+edges, and soft blockages cover the channels between macros.
+
+The 520 east pins lie on M6 across column B, with channel 0 at the north end and each
+channel's valid bit followed by its data bits 0 to 63. Over the 168 um of branch rows
+this is one pin every 0.32 um, or one in five M6 tracks, and the M6 power straps are kept
+off the pin tracks. The 66 west pins lie at mid-height, the register port on the south
+edge below ``host_port``, and the clock, reset, rate select and scan pins on the north
+edge.
+
+Clock tree
+==========
+
+The core clock mux sits at the north edge within 10 um of the clock pins, so only short
+wires above the mux differ between the modes. The tree is built for ``core_clk`` from the
+mux output with wires estimated on M5, so gated and free branches are balanced together.
+The SRAM clock pins join the register tree behind their stage gates, and the port
+registers are balanced to within 30 ps of the mean arrival. The select synchronizers hang
+on their own buffer at each clock pin, away from the path into the ICGs.
+
+Every cell on the clock path (ICGs, OR stage, test muxes, tree buffers) is SLVT. In LVT
+the ICG, OR and test mux alone take 82 ps at SS, which with an LVT tree of about 300 ps
+gives 382 ps against the limit of 350 ps. These cells are few, so the SLVT share stays far
+below 35%. The budgets at SS are listed below.
+
+=======================================  ===========  ======  ==========
+Quantity                                 Planned      Limit   Margin
+=======================================  ===========  ======  ==========
+Insertion, pin to mux output             70 ps
+Insertion, mux output to flop or SRAM    260 ps
+Insertion, pin to flop or SRAM           330 ps       350 ps  20 ps
+Skew within ``core_clk``                 60 ps        80 ps   20 ps
+Mean insertion difference between modes  under 10 ps  20 ps   over 10 ps
+=======================================  ===========  ======  ==========
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry only
+power. The M5 straps cross the macros and connect to their M4 supply pins. M6 and M8 both
+run horizontally, so each M8 strap lies over an M6 strap at the same pitch and offset and
+is joined to it by short M7 landing arrays with gaps where vertical M7 signal wires cross.
+Signals route on M2 to M7.
+
+The supplies are fed at bump sites over the block, one per rail every 50 um in each
+direction, which gives 12 sites per rail over the core. Each site is taken as the M9 strap
+points under a 16 um pad. The static IR analysis runs in ``func_hi`` with 3 mW per 256x64
+macro and 2 mW per 256x32 macro, 32 mW in all, and the cell power from the activity of
+the workload run. The drop must stay within 3% per rail.
+
+Scan
+====
+
+Eight scan chains run on ``scan_clk`` in ``scan_shift``, from ``scan_in[k]`` to
+``scan_out[k]``. Every functional flop is a scan flop except the four select flops on
+``pll_a`` and ``pll_b``. Clock gates take ``scan_enable`` as their test enable. The
+``reg_clk`` flops lead one chain, and a lockup latch (``DLLx1``, clocked by the
+``reg_clk`` tree) sits where that chain passes into the ``core_clk`` tree. The latch holds
+the last ``reg_clk`` bit for half a ``scan_clk`` period (5 ns). This covers any difference
+between the two trees, since each is below 350 ps. Chains are stitched by placement and
+never end on the first stage of a synchronizer. A chain inverts where the scan flop has
+only a QN output. The RTL ties ``scan_out`` to 0, and the chains are stitched in the
+layout.
+
+Targets
+=======
+
+The targets and the place where each is measured are listed below. The ``signoff`` command
+measures what its limits hold, the testbench prints the figures named in the table, and
+the project's own scripts measure the rest.
+
+=================================  ========================  ======================================
+Target                             Measured by               Value
+=================================  ========================  ======================================
+``core_clk`` frequency             ``signoff``               850 MHz in ``func_hi``, 625 MHz in
+                                                             ``func_lo``, at SS with 5% OCV, hold
+                                                             also at FF
+Clock uncertainty                  ``signoff``               35 ps setup, 10 ps hold
+Insertion, pin to flop or SRAM     own script                350 ps or less in both functional
+                                                             modes
+Mean insertion, mode to mode       own script                20 ps or less difference
+Skew within ``core_clk``           own script                80 ps or less in both modes
+Loop latency, port to port         ``loop_latency_cycles``   10 cycles or less (design 9)
+Sustained rate                     ``results_per_cycle``,    1 result and 8 events per cycle
+                                   ``events_per_cycle``
+SLVT share                         own script                35% of cells or less
+Utilization                        own script                53%
+Routing layers                     ``signoff``               M1 to M7 for signals, M8 and M9 for
+                                                             power
+Static IR drop                     ``signoff``               3% per rail or less
+Rate switch                        ``test=rate_switch``,     No phase under 588 ps at the mux
+                                   netlist with SDF at SS    output, no result or event lost
+                                   and FF
+=================================  ========================  ======================================
