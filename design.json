@@ -68,7 +68,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=func_lo",
+      "+test=window",
+      "+test=rewrite",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=wrap",
+      "+test=rate",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",

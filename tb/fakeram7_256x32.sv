@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_256x32.sv
+// Behavioural 256x32 SRAM macro for bench runs
+// ============================================================================
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // read data is undefined after an edge with ce_in low
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else
+      rd_out <= $urandom();
+  end
+
+endmodule

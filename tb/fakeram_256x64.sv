@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Behavioural 256x64 SRAM macro for bench runs
+// ============================================================================
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // read data is undefined after an edge with ce_in low
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else
+      rd_out <= {$urandom(), $urandom()};
+  end
+
+endmodule
