@@ -185,7 +185,7 @@ module event_queue
 
   always_comb begin
     for (int k = 0; k < PENDING_ENTRIES; k++) begin
-      if (adds_entry | replace) begin
+      if (wr_active) begin
         if (remaining_after[k]) begin
           source[k] = SOURCE_SAME + {1'b0, shift[k]};
         end else if (k == 0) begin
