@@ -7,7 +7,7 @@ package dcs_model_pkg;
   // --------------------------------------------------------------------------
   // Sizes and formats
   // --------------------------------------------------------------------------
-  localparam int N        = 8;
+  localparam int N        = dcs_pkg::PENDING_ENTRIES;
   localparam int CHANNELS = 8;
   localparam bit [31:0] ID_VALUE = 32'h4443_5301;
 
@@ -91,6 +91,14 @@ package dcs_model_pkg;
     int          wr_index [8];
   } fx_t;
 
+  // misses of one edge, and one candidate state of the miss counters
+  typedef bit [CHANNELS-1:0][1:0] mcount_t;
+
+  typedef struct packed {
+    bit [CHANNELS-1:0][15:0] miss;
+    bit [CHANNELS-1:0]       sticky;
+  } mset_t;
+
   // host access classes
   localparam int HC_DIRECT = 0;
   localparam int HC_SLOT   = 1;
@@ -158,13 +166,29 @@ package dcs_model_pkg;
     bit        op_orphan;
     bit        op_anyval;
     bit [31:0] op_rvals [$];
+    real       op_req_time;
+    int        op_edges;
+    real       op_applied_time;
+
+    // direct read samples: edge time, miss candidate, value
+    real       smp_time [$];
+    int        smp_cand [$];
+    bit [31:0] smp_value [$];
+
+    // misses per edge while an access is open
+    real       mlog_time [$];
+    mcount_t   mlog_count [$];
+    mset_t     cand [$];
+    mcount_t   edge_miss;
+    real       edge_time;
+    real       smp_edges [$];
+    int        smp_edge [$];
 
     // reset and bookkeeping
     bit        checking;
     bit        rst_pin;
     int        rst_edges;
-    bit [7:0]  miss_unknown;
-    bit [7:0]  op_miss_seen;
+    bit        rst_late_ok;
     longint    cycles;
     int        errors;
     longint    accepted;
@@ -174,6 +198,7 @@ package dcs_model_pkg;
     longint    n_rw_race;
     longint    n_rw_none;
     longint    n_dly_late;
+    longint    n_clear_met;
     string     last_msg;
 
     function new();
@@ -193,8 +218,12 @@ package dcs_model_pkg;
       op_anyval = 0;
       rst_pin = 1;
       rst_edges = 0;
-      miss_unknown = 0;
-      op_miss_seen = 0;
+      rst_late_ok = 0;
+      op_req_time = 0;
+      op_edges = 0;
+      op_applied_time = 0;
+      edge_time = 0;
+      edge_miss = '0;
       cycles = 0;
       errors = 0;
       accepted = 0;
@@ -204,6 +233,7 @@ package dcs_model_pkg;
       n_rw_race = 0;
       n_rw_none = 0;
       n_dly_late = 0;
+      n_clear_met = 0;
       last_msg = "";
       for (int t = 0; t < 2; t++)
         for (int i = 0; i < 256; i++) begin
@@ -662,12 +692,30 @@ package dcs_model_pkg;
     // ------------------------------------------------------------------------
     // One observed core edge: step, align on the ports, compare
     // ------------------------------------------------------------------------
-    function void set_core_reset(bit asserted);
+    // late_ok: the pin changed within the setup window of an edge, so the
+    // synchronizer may take it one edge later than the third
+    function void set_core_reset(bit asserted, bit late_ok);
       rst_pin = asserted;
-      rst_edges = 0;
+      rst_late_ok = late_ok;
     endfunction
 
-    function void observe(bit rv, bit [63:0] rd, bit ready, bit [7:0] ev, bit [511:0] ed);
+    // t: rising edge just passed; edges: rising edges since the reset pin changed
+    function void observe(real t, int edges, bit rv, bit [63:0] rd, bit ready, bit [7:0] ev, bit [511:0] ed);
+      cycles++;
+      edge_miss = '0;
+      rst_edges = edges;
+      observe_edge(rv, rd, ready, ev, ed);
+      edge_time = t;
+      if (op_active && t > op_req_time)
+        op_edges++;
+      if (op_active && op_edges >= 3) begin
+        mlog_time.push_back(t);
+        mlog_count.push_back(edge_miss);
+      end
+      sample_read();
+    endfunction
+
+    function void observe_edge(bit rv, bit [63:0] rd, bit ready, bit [7:0] ev, bit [511:0] ed);
       core_t a_st;
       core_t b_st;
       core_t snap;
@@ -680,60 +728,48 @@ package dcs_model_pkg;
       bit    mb;
       bit    chosen;
 
-      cycles++;
       snap = s;
       chosen = 0;
-      rst_edges++;
 
-      // held in reset, or leaving it
+      // held in reset, or leaving it at the third edge after release
       if (s.in_reset) begin
         a_st = reset_state();
-        if (!rst_pin && checking) begin
+        s = a_st;
+        if (!rst_pin && checking && rst_edges >= 3) begin
           m = a_st;
           m.in_reset = 0;
           b_st = step(m, rv, rd, 0, fb);
-          if (ready) begin
+          if (ready || rst_edges >= 4 || !rst_late_ok) begin
             s = b_st;
             commit_fx(fb);
           end
-          else begin
-            s = a_st;
-            if (rst_edges > 6)
-              fail("core did not leave reset within 6 edges of core_rst_n release");
-          end
         end
-        else
-          s = a_st;
         if (!checking && rst_pin && rst_edges >= 8)
           checking = 1;
         if (checking)
-          check_now(ready, ev, ed);
-        sample_read();
+          check_now(ready, ev, ed, $sformatf("edge %0d after core_rst_n %0s: ", rst_edges, rst_pin ? "fell" : "rose"));
         return;
       end
 
       a_st = step(snap, rv, rd, 0, fa);
       ma = outputs_match(a_st, ready, ev, ed, why_a);
 
-      // reset entry
-      if (rst_pin) begin
+      // reset entry at the third edge after the pin falls
+      if (rst_pin && rst_edges >= 3) begin
         b_st = reset_state();
         mb = outputs_match(b_st, ready, ev, ed, why_b);
-        if (mb && (!ma || rst_edges >= 4)) begin
+        if (rst_edges >= 4 || !rst_late_ok || mb) begin
           commit_fx(fa);
           for (int w = 0; w < fa.nwrites; w++)
             forget(fa.wr_mem[w], fa.wr_index[w]);
           s = b_st;
-          miss_unknown = 0;
+          reset_misses();
           if (op_active) begin
             op_taken = 0;
             op_applied = 0;
           end
-          sample_read();
-          return;
-        end
-        if (rst_edges > 5) begin
-          fail($sformatf("core reset not seen at the ports within 5 edges: %s", why_b));
+          if (!mb)
+            fail($sformatf("core reset not seen at the ports at edge %0d after core_rst_n fell: %s", rst_edges, why_b));
           return;
         end
       end
@@ -763,8 +799,9 @@ package dcs_model_pkg;
         end
       end
 
-      // control write landing at the previous edge
-      if (!chosen && !ma && control_pending(snap)) begin
+      // control write landing at the previous edge, no earlier than the
+      // third core edge after the request can reach the core
+      if (!chosen && !ma && control_pending(snap) && op_edges >= 3) begin
         m = snap;
         m.pause_q = op_wdata[0];
         b_st = step(m, rv, rd, 0, fb);
@@ -773,6 +810,7 @@ package dcs_model_pkg;
           s = b_st;
           commit_fx(fb);
           op_applied = 1;
+          op_applied_time = edge_time;
           chosen = 1;
         end
       end
@@ -783,25 +821,165 @@ package dcs_model_pkg;
         if (!ma)
           fail(why_a);
       end
-      sample_read();
     endfunction
 
-    function void check_now(bit ready, bit [7:0] ev, bit [511:0] ed);
+    function void check_now(bit ready, bit [7:0] ev, bit [511:0] ed, string where);
       string why;
       if (!outputs_match(s, ready, ev, ed, why))
-        fail(why);
+        fail({where, why});
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Direct reads and miss counter candidates
+    // ------------------------------------------------------------------------
+    // A direct access acts at one core edge that the ports do not show. It
+    // lies after the second core edge that follows the first reg_clk edge
+    // with host_req high (two synchronizer flops), and before the reg_clk
+    // edge two periods ahead of host_ack (two flops, then the ack register).
+    function mset_t miss_state(core_t x);
+      mset_t r;
+      for (int c = 0; c < CHANNELS; c++) begin
+        r.miss[c] = x.miss[c];
+        r.sticky[c] = x.sticky[c];
+      end
+      return r;
+    endfunction
+
+    function void load_miss_state(mset_t r);
+      for (int c = 0; c < CHANNELS; c++) begin
+        s.miss[c] = r.miss[c];
+        s.sticky[c] = r.sticky[c];
+      end
     endfunction
 
     function void sample_read();
-      bit [31:0] v;
-      if (op_active && op_class == HC_DIRECT && !op_we) begin
-        v = direct_read(s, op_addr);
-        if (!in_rvals(v))
-          op_rvals.push_back(v);
-      end
+      core_t x;
       if (op_active && op_class == HC_NONE && !op_we)
         if (!in_rvals(0))
           op_rvals.push_back(0);
+      if (!op_active || op_class != HC_DIRECT || op_we || op_edges < 2)
+        return;
+      smp_edges.push_back(edge_time);
+      x = s;
+      smp_push(0, direct_read(x, op_addr));
+      foreach (cand[k]) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          x.miss[c] = cand[k].miss[c];
+          x.sticky[c] = cand[k].sticky[c];
+        end
+        smp_push(k + 1, direct_read(x, op_addr));
+      end
+    endfunction
+
+    function void smp_push(int k, bit [31:0] v);
+      smp_edge.push_back(smp_edges.size() - 1);
+      smp_cand.push_back(k);
+      smp_value.push_back(v);
+    endfunction
+
+    function bit smp_valid(int i, real limit);
+      int e;
+      e = smp_edge[i];
+      return e + 1 < smp_edges.size() && smp_edges[e + 1] < limit;
+    endfunction
+
+    function string check_direct(bit [31:0] rdata, real limit);
+      bit        hit [];
+      bit        found;
+      bit [31:0] vals [$];
+      mset_t     keep [$];
+      hit = new[cand.size() + 1];
+      found = 0;
+      foreach (smp_value[i])
+        if (smp_valid(i, limit)) begin
+          if (vals.size() < 12 && !value_known(vals, smp_value[i]))
+            vals.push_back(smp_value[i]);
+          if (smp_value[i] == rdata) begin
+            found = 1;
+            if (smp_cand[i] < hit.size())
+              hit[smp_cand[i]] = 1;
+          end
+        end
+      if (!found)
+        return $sformatf("read %08h returned %08h, expected one of %p (access window %0.3f to %0.3f ns)", op_addr, rdata,
+                         vals, op_req_time, limit);
+      if (cand.size() == 0)
+        return "";
+
+      // keep the miss candidates that explain the value
+      if (hit[0])
+        keep.push_back(miss_state(s));
+      foreach (cand[k])
+        if (hit[k + 1])
+          keep.push_back(cand[k]);
+      if (keep.size() == 0)
+        return "";
+      load_miss_state(keep[0]);
+      cand.delete();
+      for (int k = 1; k < keep.size(); k++)
+        cand.push_back(keep[k]);
+      return "";
+    endfunction
+
+    // MISS_CLEAR: every core edge of the window is a candidate; misses of
+    // that edge count from zero
+    function string apply_miss_clear(bit [7:0] mask, real limit);
+      mset_t     olds [$];
+      mset_t     news [$];
+      mset_t     x;
+      int        sum [CHANNELS];
+      olds.push_back(miss_state(s));
+      foreach (cand[k])
+        olds.push_back(cand[k]);
+      for (int j = 0; j < mlog_time.size(); j++) begin
+        if (mlog_time[j] >= limit)
+          continue;
+        for (int c = 0; c < CHANNELS; c++) begin
+          sum[c] = 0;
+          for (int i = j; i < mlog_time.size(); i++)
+            sum[c] += int'(mlog_count[i][c]);
+        end
+        foreach (olds[k]) begin
+          x = olds[k];
+          for (int c = 0; c < CHANNELS; c++)
+            if (mask[c]) begin
+              x.miss[c] = 16'(sum[c]);
+              x.sticky[c] = sum[c] != 0;
+            end
+          if (!mset_known(news, x))
+            news.push_back(x);
+        end
+      end
+      if (news.size() == 0)
+        return "MISS_CLEAR acknowledged without a core edge in its window";
+      if (news.size() > 1)
+        n_clear_met++;
+      load_miss_state(news[0]);
+      cand.delete();
+      for (int k = 1; k < news.size(); k++)
+        cand.push_back(news[k]);
+      return "";
+    endfunction
+
+    function bit mset_known(mset_t list [$], mset_t x);
+      foreach (list[k])
+        if (list[k] == x)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit value_known(bit [31:0] list [$], bit [31:0] v);
+      foreach (list[k])
+        if (list[k] == v)
+          return 1;
+      return 0;
+    endfunction
+
+    // core reset: counters restart from zero whatever edge a clear took
+    function void reset_misses();
+      cand.delete();
+      foreach (mlog_count[i])
+        mlog_count[i] = '0;
     endfunction
 
     function bit in_rvals(bit [31:0] v);
@@ -823,6 +1001,8 @@ package dcs_model_pkg;
     endfunction
 
     function void commit_fx(fx_t f);
+      mset_t x;
+      bit [1:0] m;
       if (f.accepted)
         accepted++;
       n_rw_move += $countones(f.rw_move);
@@ -830,9 +1010,16 @@ package dcs_model_pkg;
       n_rw_none += $countones(f.rw_none);
       n_dly_late += $countones(f.dly_late);
       for (int c = 0; c < CHANNELS; c++) begin
-        if (f.wr_miss[c] || f.ds_miss[c]) begin
+        m = 2'(f.wr_miss[c]) + 2'(f.ds_miss[c]);
+        edge_miss[c] = m;
+        if (m != 0) begin
           misses++;
-          op_miss_seen[c] = 1;
+          foreach (cand[k]) begin
+            x = cand[k];
+            x.sticky[c] = 1;
+            x.miss[c] = (int'(x.miss[c]) + int'(m) > 16'hFFFF) ? 16'hFFFF : x.miss[c] + 16'(m);
+            cand[k] = x;
+          end
         end
       end
       if (f.done) begin
@@ -858,7 +1045,8 @@ package dcs_model_pkg;
     // ------------------------------------------------------------------------
     // Host access bookkeeping (called from the reg-clock side)
     // ------------------------------------------------------------------------
-    function void op_start(bit we, bit [31:0] addr, bit [31:0] wdata);
+    // req_time: first reg_clk edge at which host_req is high
+    function void op_start(bit we, bit [31:0] addr, bit [31:0] wdata, real req_time);
       if (op_active && !op_orphan)
         $error("BENCH model: host access started while one is in flight");
       op_active = 1;
@@ -872,20 +1060,22 @@ package dcs_model_pkg;
       op_done = 0;
       op_orphan = 0;
       op_anyval = 0;
+      op_req_time = req_time;
+      op_edges = 0;
       op_rvals.delete();
-      op_miss_seen = 0;
-      if (op_class == HC_DIRECT && !we && addr[15:0] == 16'h0002 && miss_unknown != 0)
-        op_anyval = 1;
-      if (op_class == HC_DIRECT && !we && addr[15:4] == 12'h001 && miss_unknown[addr[2:0]])
-        op_anyval = 1;
+      smp_edges.delete();
+      smp_edge.delete();
+      smp_cand.delete();
+      smp_value.delete();
+      mlog_time.delete();
+      mlog_count.delete();
       if (op_class == HC_NONE && !we)
         op_rvals.push_back(0);
-      if (op_class == HC_DIRECT && !we)
-        op_rvals.push_back(direct_read(s, addr));
     endfunction
 
-    // transfer seen complete at the host port: returns an error text or ""
-    function string op_complete(bit [31:0] rdata);
+    // transfer seen at the host port in the host_ack cycle; limit is the
+    // reg_clk edge two periods before host_ack rose. Returns an error text or "".
+    function string op_complete(bit [31:0] rdata, real limit);
       string why;
       bit    quiet;
       why = "";
@@ -895,22 +1085,20 @@ package dcs_model_pkg;
         why = $sformatf("host_ack for %08h before its slot completed", op_addr);
       if (op_class == HC_SLOT && slot_in_pipe(s) && op_taken)
         why = $sformatf("host_ack for %08h while its slot is in the pipeline", op_addr);
-      if (!op_we && !op_anyval && !in_rvals(rdata))
+      if (!op_we && op_class == HC_DIRECT)
+        why = check_direct(rdata, limit);
+      else if (!op_we && !op_anyval && !in_rvals(rdata))
         why = $sformatf("read %08h returned %08h, expected one of %p", op_addr, rdata, op_rvals);
       if (op_we && op_class == HC_DIRECT) begin
         case (op_addr[15:0])
           16'h0001: begin
             if (op_wdata[0] != s.pause_q && !op_applied)
               why = $sformatf("CONTROL write %08h acknowledged without effect at the ports", op_wdata);
+            if (op_applied && op_applied_time >= limit)
+              why = $sformatf("CONTROL write %08h took effect at %0.3f ns, after its acknowledge could start (%0.3f ns)",
+                              op_wdata, op_applied_time, limit);
           end
-          16'h0003: begin
-            for (int c = 0; c < CHANNELS; c++)
-              if (op_wdata[c]) begin
-                s.miss[c] = 0;
-                s.sticky[c] = 0;
-                miss_unknown[c] = op_miss_seen[c];
-              end
-          end
+          16'h0003: why = apply_miss_clear(op_wdata[7:0], limit);
           16'h0004: begin
             quiet = s.pause_q && (!pipe_busy(s) || s.hold_q);
             if (!quiet)

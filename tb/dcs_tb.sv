@@ -66,11 +66,23 @@ module dcs_tb;
   real period_b = 1.6;
   real period_r = 10.0;
 
+  // last rising edge of each clock and the count of rising edges
+  real    rise_a  = 0.0;
+  real    rise_b  = 0.0;
+  real    rise_r  = 0.0;
+  longint rises_a = 0;
+  longint rises_b = 0;
+  longint rises_r = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_a))
       period_a = 1.17647;
     forever begin
       #(period_a / 2.0);
+      if (!pll_a_clk) begin
+        rise_a = $realtime;
+        rises_a++;
+      end
       pll_a_clk = ~pll_a_clk;
     end
   end
@@ -80,6 +92,10 @@ module dcs_tb;
     #0.377;
     forever begin
       #(period_b / 2.0);
+      if (!pll_b_clk) begin
+        rise_b = $realtime;
+        rises_b++;
+      end
       pll_b_clk = ~pll_b_clk;
     end
   end
@@ -88,9 +104,54 @@ module dcs_tb;
     #0.713;
     forever begin
       #(period_r / 2.0);
+      if (!reg_clk) begin
+        rise_r = $realtime;
+        rises_r++;
+      end
       reg_clk = ~reg_clk;
     end
   end
+
+  function automatic real core_period();
+    return core_sel ? period_b : period_a;
+  endfunction
+
+  function automatic real core_rise();
+    return core_sel ? rise_b : rise_a;
+  endfunction
+
+  function automatic longint core_rises();
+    return core_sel ? rises_b : rises_a;
+  endfunction
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+  // Every output is registered on its own clock, so it may change only just
+  // after a rising edge of that clock and holds through the second half of
+  // the cycle. The select synchronizers settle within the first 30 ns.
+  bit timing_on = 0;
+
+  initial begin
+    #30;
+    timing_on = 1;
+  end
+
+  always @(res_ready or evt_valid or evt_data)
+    if (timing_on)
+      check_output_edge("res_ready/evt_valid/evt_data", core_sel ? "pll_b_clk" : "pll_a_clk", core_rise(), core_period());
+
+  always @(host_ack or host_rdata)
+    if (timing_on)
+      check_output_edge("host_ack/host_rdata", "reg_clk", rise_r, period_r);
+
+  task automatic check_output_edge(string what, string clock, real rise, real period);
+    real after;
+    after = $realtime - rise;
+    if (after > 0.45 * period)
+      bench_fail($sformatf("%s changed %0.3f ns after the rising edge of %s (period %0.3f ns)", what, after, clock,
+                           period));
+  endtask
 
   // ==========================================================================
   // Bench state
@@ -145,9 +206,10 @@ module dcs_tb;
   longint    h_reads = 0;
   bit        reg_rst_active = 1;
   bit        reg_checks = 0;
-  int        reg_rst_edges = 0;
+  longint    reg_rst_mark = 0;
   bit        core_rst_seen = 0;
-  int        core_rst_reg_edges = 0;
+  longint    core_rst_reg_mark = 0;
+  longint    core_rst_mark = 0;
   bit [31:0] stage_shadow = 0;
   bit        stage_valid = 0;
 
@@ -192,7 +254,7 @@ module dcs_tb;
   task automatic core_tick();
     bit [63:0] d;
     core_cycles++;
-    model.observe(res_valid, res_data, res_ready, evt_valid, evt_data);
+    model.observe(core_rise(), int'(core_rises() - core_rst_mark), res_valid, res_data, res_ready, evt_valid, evt_data);
     if (model.errors != 0)
       bench_fail(model.last_msg);
 
@@ -293,66 +355,77 @@ module dcs_tb;
 
   task automatic host_tick();
     string why;
-    bit    completing;
-    completing = 0;
+    int    reg_edges;
+    int    core_edges;
+    reg_edges = int'(rises_r - reg_rst_mark);
+    core_edges = int'(rises_r - core_rst_reg_mark);
 
-    if (reg_rst_active)
-      reg_rst_edges++;
-    if (core_rst_seen)
-      core_rst_reg_edges++;
-
-    // reset windows: no transfer may complete
-    if (reg_rst_active && reg_rst_edges >= 4)
+    // reg reset: the port takes its reset values at the third edge after the pin falls
+    if (!reg_rst_n && reg_edges >= 3) begin
       reg_checks = 1;
+      if (host_ack)
+        bench_fail($sformatf("host_ack high at edge %0d after reg_rst_n fell", reg_edges));
+      if (host_rdata != 0)
+        bench_fail($sformatf("host_rdata %08h at edge %0d after reg_rst_n fell", host_rdata, reg_edges));
+      hrdata_exp = 0;
+    end
     if (!reg_checks) begin
       hack_prev = 0;
       return;
     end
-    if (reg_rst_active && reg_rst_edges >= 4) begin
-      if (host_ack)
-        bench_fail("host_ack high while the reg domain is in reset");
-      if (host_rdata != 0)
-        bench_fail($sformatf("host_rdata %08h while the reg domain is in reset", host_rdata));
-      hrdata_exp = 0;
-    end
-    if (core_rst_seen && core_rst_reg_edges >= 4 && host_ack)
-      bench_fail("host_ack high while the core is in reset");
 
+    // before that edge the port still runs and may acknowledge the dropped access
+    if (!reg_rst_n && reg_edges < 3) begin
+      if (host_ack)
+        hrdata_exp = host_rdata;
+      else if (host_rdata != hrdata_exp)
+        bench_fail($sformatf("host_rdata changed to %08h at edge %0d after reg_rst_n fell (held %08h)", host_rdata,
+                             reg_edges, hrdata_exp));
+      hack_prev = host_ack;
+      return;
+    end
+
+    if (core_rst_seen && core_edges >= 4 && host_ack)
+      bench_fail("host_ack high while the core is in reset");
     if (host_ack && !host_req)
       bench_fail("host_ack without host_req");
     if (host_ack && hack_prev)
       bench_fail("host_ack high for more than one cycle");
 
     case (hstate)
+      // waiting: the read value stands on host_rdata in the host_ack cycle
       1: begin
         htimer++;
-        if (host_ack)
+        if (host_ack) begin
+          if (debug)
+            $display("%0t host done rdata %08h (core cycle %0d, pause %0d, applied %0d)", $time, host_rdata, core_cycles,
+                     model.s.pause_q, model.op_applied);
+          why = model.op_complete(host_rdata, rise_r - 2.0 * period_r);
+          if (why != "")
+            bench_fail(why);
+          if (!host_we) begin
+            hrdata_exp = host_rdata;
+            h_reads++;
+          end
+          h_last = host_rdata;
+          h_done++;
           hstate = 2;
+        end
         else if (htimer > 4000)
           bench_fail($sformatf("host access %08h not acknowledged", host_addr));
       end
+      // the access completed at the edge just passed
       2: begin
-        completing = 1;
-        if (debug)
-          $display("%0t host done rdata %08h (core cycle %0d, pause %0d, applied %0d)", $time, host_rdata, core_cycles,
-                   model.s.pause_q, model.op_applied);
-        why = model.op_complete(host_rdata);
-        if (why != "")
-          bench_fail(why);
-        if (!host_we) begin
-          hrdata_exp = host_rdata;
-          h_reads++;
-        end
-        h_last = host_rdata;
-        h_done++;
         hstate = 0;
         host_req = 0;
       end
       default: ;
     endcase
 
-    if (!completing && !host_ack && !(reg_rst_active && reg_rst_edges < 4) && host_rdata != hrdata_exp)
-      bench_fail($sformatf("host_rdata changed to %08h outside a read completion (held %08h)", host_rdata, hrdata_exp));
+    if (host_rdata != hrdata_exp)
+      bench_fail($sformatf("host_rdata changed to %08h %0s (held %08h)", host_rdata,
+                           host_ack ? "in the host_ack cycle of a write" : "outside a read's host_ack cycle",
+                           hrdata_exp));
 
     // start the next access, keeping host_req high after a completion
     if (hstate == 0 && hq.size() > 0 && !reg_rst_active) begin
@@ -362,7 +435,7 @@ module dcs_tb;
       host_we = h.we;
       host_addr = h.addr;
       host_wdata = h.wdata;
-      model.op_start(h.we, h.addr, h.wdata);
+      model.op_start(h.we, h.addr, h.wdata, rise_r + period_r);
       if (debug)
         $display("%0t host start we %0d addr %08h wdata %08h (core cycle %0d, pause %0d, C %08h)", $time, h.we, h.addr,
                  h.wdata, core_cycles, model.s.pause_q, model.s.counter);
@@ -460,18 +533,25 @@ module dcs_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // core_rst_n may be taken one edge later when it changes close before an edge
+  task automatic core_pin(bit level);
+    real to_next;
+    to_next = core_rise() + core_period() - $realtime;
+    core_rst_n = level;
+    core_rst_mark = core_rises();
+    model.set_core_reset(!level, to_next < 0.1 * core_period());
+  endtask
+
   task automatic core_reset(int cycles, real frac);
     core_wait(1);
-    #(frac * (core_sel ? period_b : period_a));
-    core_rst_n = 0;
-    model.set_core_reset(1);
+    #(frac * core_period());
+    core_pin(0);
     core_rst_seen = 1;
-    core_rst_reg_edges = 0;
+    core_rst_reg_mark = rises_r;
     stage_valid = 0;
     core_wait(cycles);
-    #(frac * (core_sel ? period_b : period_a));
-    core_rst_n = 1;
-    model.set_core_reset(0);
+    #(frac * core_period());
+    core_pin(1);
     core_rst_seen = 0;
   endtask
 
@@ -479,8 +559,8 @@ module dcs_tb;
     @(negedge reg_clk);
     #(frac * period_r);
     reg_rst_n = 0;
+    reg_rst_mark = rises_r;
     reg_rst_active = 1;
-    reg_rst_edges = 0;
     if (hstate != 0) begin
       model.host_reset();
       hstate = 0;
@@ -489,9 +569,9 @@ module dcs_tb;
     repeat (cycles) @(negedge reg_clk);
     #(frac * period_r);
     reg_rst_n = 1;
+    reg_rst_mark = rises_r;
     model.host_orphan_expire();
     reg_rst_active = 0;
-    hrdata_exp = 0;
   endtask
 
   // ==========================================================================
@@ -550,18 +630,17 @@ module dcs_tb;
   task automatic bring_up();
     core_rst_n = 0;
     reg_rst_n = 0;
-    model.set_core_reset(1);
+    model.set_core_reset(1, 0);
     model_run = 1;
     reg_rst_active = 1;
     #60;
     @(negedge reg_clk);
     reg_rst_n = 1;
+    reg_rst_mark = rises_r;
     reg_rst_active = 0;
-    hrdata_exp = 0;
     core_wait(3);
     #0.3;
-    core_rst_n = 1;
-    model.set_core_reset(0);
+    core_pin(1);
     core_wait(20);
     if (model.s.in_reset)
       bench_fail("core did not come out of reset");
@@ -687,8 +766,8 @@ module dcs_tb;
     end
     hwait();
 
-    // eight far entries on channel 5, near events elsewhere
-    for (int i = 0; i < 8; i++)
+    // a full window of far entries on channel 5, near events elsewhere
+    for (int i = 0; i < N; i++)
       send(rsel(8, 8'h55));
     // rewrite of the earliest tag 9 while the window is full
     send(rsel(8, 8'h95));
@@ -708,7 +787,7 @@ module dcs_tb;
 
     // fill channel 0 to the hold with near entries
     hold_mark = hold_cycles;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < N + 4; i++)
       send(rsel(40, 8'h03));
     core_wait(30);
     hr(32'h2);
@@ -823,7 +902,7 @@ module dcs_tb;
   // reset_core: core reset in mid-access and mid-traffic
   // --------------------------------------------------------------------------
   task automatic t_reset_core();
-    real fr [4] = '{0.37, 0.81, 0.13, 0.55};
+    real fr [4] = '{0.37, 0.81, 0.13, 0.45};
     bit [31:0] addr [4] = '{32'h2000 + 32'h200 * 3 + 5, 32'h205, 32'h4, 32'h100 + 7};
     bit we [4] = '{0, 1, 0, 0};
     // address 0 carries events, so anything left from reset shows
@@ -1106,6 +1185,21 @@ module dcs_tb;
     hw(32'h3, 32'h5A);
     hwait();
     read_misses();
+
+    // clears while late words miss in almost every cycle
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 120; i++)
+        send(rsel(-3, 8'($urandom())));
+      core_wait(20 + 9 * k);
+      hw(32'h3, (k == 1) ? 32'hFF : 32'h3C);
+      hwait();
+      drain(40);
+      read_misses();
+      if (model.cand.size() != 0)
+        bench_fail("miss counters not resolved after a clear");
+    end
+    if (model.n_clear_met < 3)
+      bench_fail("no clear met a miss in its window");
     hw(32'h3, 32'hA5);
     hwait();
     read_misses();
@@ -1163,7 +1257,8 @@ module dcs_tb;
     debug = $test$plusargs("debug");
     latency_min = 1 << 30;
     latency_max = 0;
-    offsets = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd4, 8'd5, 8'd6, 8'd3};
+    // slack of at most 4 cycles keeps a window of 6 below the hold at full rate
+    offsets = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd4, 8'd2, 8'd4, 8'd3};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (test_name == "func_lo") begin
@@ -1185,6 +1280,7 @@ module dcs_tb;
              h_done, h_reads, model.slots);
     $display("scenarios: rewrites moved %0d, met an issuing target %0d, without target %0d; on-time entries issued late %0d",
              model.n_rw_move, model.n_rw_race, model.n_rw_none, model.n_dly_late);
+    $display("scenarios: miss clears that met misses %0d", model.n_clear_met);
     if (model.accepted < 20 || total_events < 20 || h_reads < 4)
       bench_fail("run checked too little traffic");
     if (failures == 0 && model.errors == 0)
