@@ -119,13 +119,17 @@ module coprocessor
     end else begin
       op_valid <= in_valid;
       op_slot  <= in_slot;
-      op_write <= write_next;
+      for (int r = 0; r < REGISTERS; r++) begin
+        op_write[r] <= write_next[r];
+      end
     end
   end
 
   always_ff @(posedge stage_clk) begin
     op_rule    <= rule_word;
-    op_read    <= read_next;
+    for (int l = 0; l < LANES; l++) begin
+      op_read[l] <= read_next[l];
+    end
     op_time    <= in_data[63:32];
     op_outcome <= in_data[23:8];
     op_qubit   <= in_data[28:24];

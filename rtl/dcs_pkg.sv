@@ -65,7 +65,12 @@ package dcs_pkg;
 
   // Operations that write their result back to the register file
   function automatic logic op_writes(input logic [3:0] op);
-    return op inside {OP_ADD, OP_INC, OP_SHPAR, OP_XOR, OP_CLR, OP_QSET};
+    return (op == OP_ADD)
+         | (op == OP_INC)
+         | (op == OP_SHPAR)
+         | (op == OP_XOR)
+         | (op == OP_CLR)
+         | (op == OP_QSET);
   endfunction
 
 endpackage

@@ -218,10 +218,10 @@ module event_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    window_q <= window_next;
-    if (!rst_n) begin
-      for (int k = 0; k < PENDING_ENTRIES; k++) begin
+  for (genvar k = 0; k < PENDING_ENTRIES; k++) begin : g_entry
+    always_ff @(posedge clk) begin
+      window_q[k] <= window_next[k];
+      if (!rst_n) begin
         window_q[k].valid <= 1'b0;
       end
     end

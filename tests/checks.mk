@@ -1,0 +1,22 @@
+# ============================================================================
+# checks.mk
+# Reset X and rate switch checks of the RTL
+# ============================================================================
+
+# Each bad target runs its check on a scratch copy of rtl/ with the case's
+# patch applied. It passes only when the check fails with the message named
+# on the patch's "# Expect:" line, so a build failure never counts as caught.
+
+.PHONY: check-xreset check-rate-switch check-xreset-bad check-rate-switch-bad
+
+check-xreset:
+	tests/check_xreset.sh
+
+check-rate-switch:
+	tests/check_rate_switch.sh
+
+check-xreset-bad:
+	@tests/expect_failure.sh tests/check_xreset.sh tests/cases/xreset_pause_no_reset.patch
+
+check-rate-switch-bad:
+	@tests/expect_failure.sh tests/check_rate_switch.sh tests/cases/rate_switch_unsafe_mux.patch
