@@ -6,7 +6,7 @@
 package dcs_pkg;
 
   // Sizes
-  parameter int PENDING_ENTRIES = 8;
+  parameter int PENDING_ENTRIES = 6;
   parameter int CHANNELS        = 8;
   parameter int LANES           = 4;
   parameter int REGISTERS       = 16;
