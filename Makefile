@@ -1,0 +1,155 @@
+# ============================================================================
+# Makefile
+# Build, flow and checks of the dcs_top block
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.DEFAULT_GOAL := flow
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Implementation flow: synthesis to detailed placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+FLOW     := build/flow
+THREADS  := 8
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+RTL      := rtl/dcs_pkg.sv $(filter-out rtl/dcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC      := $(sort $(wildcard constraints/*.sdc))
+KIT      := flow/kit.tcl flow/straps.tcl
+
+# The platform's dont-use list plus DFFHQx4, which has no scan twin, so that
+# flops map to DFFHQN. It goes on the ORFS command line because the platform
+# overwrites the design config's value; the stages read it from the
+# environment.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
+                'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+ORFS_RESULTS := $(FLOW)/orfs/results/asap7/dcs_top/base
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: flow synth floorplan power_grid scan global_place detail_place
+
+flow: detail_place
+
+synth:        $(FLOW)/synth.odb
+floorplan:    $(FLOW)/floorplan.odb
+power_grid:   $(FLOW)/power_grid.odb
+scan:         $(FLOW)/scan.odb
+global_place: $(FLOW)/global_place.odb
+detail_place: $(FLOW)/detail_place.odb
+
+# The command-line settings of synthesis, kept as content
+$(FLOW)/synth.settings: FORCE
+	@mkdir -p $(@D)
+	@echo 'DONT_USE_CELLS=$(DONT_USE_CELLS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth.stamp: $(RTL) flow/config.mk $(FLOW)/synth.settings FORCE
+	$(stamp)
+
+$(FLOW)/synth.odb: $(FLOW)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.odb flow/floorplan.tcl $(KIT) FORCE
+	$(stamp)
+
+$(FLOW)/power_grid.stamp: $(FLOW)/floorplan.odb flow/power_grid.tcl $(KIT) FORCE
+	$(stamp)
+
+$(FLOW)/scan.stamp: $(FLOW)/power_grid.odb flow/scan.tcl FORCE
+	$(stamp)
+
+$(FLOW)/global_place.stamp: $(FLOW)/scan.odb flow/global_place.tcl $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/detail_place.stamp: $(FLOW)/global_place.odb flow/detail_place.tcl $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/%.odb: $(FLOW)/%.stamp
+	@mkdir -p $(FLOW)/logs
+	$(OPENROAD) -log $(FLOW)/logs/$*.log flow/$*.tcl
+
+# ----------------------------------------------------------------------------
+# Timing at placement
+# ----------------------------------------------------------------------------
+
+MODES := func_hi func_lo scan_shift
+
+.PHONY: timing
+timing: $(foreach mode,$(MODES),$(FLOW)/reports/timing_$(mode).rpt)
+
+$(FLOW)/reports/timing_%.stamp: $(FLOW)/detail_place.odb flow/report_timing.tcl $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/reports/timing_%.rpt: $(FLOW)/reports/timing_%.stamp
+	MODE=$* $(OPENROAD) flow/report_timing.tcl > $@
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+# The check reads CHECK_DB; each bad case in tests/cases edits a copy of the
+# placed design and must make the check fail with its own message.
+
+CASES := $(basename $(notdir $(wildcard tests/cases/*.tcl)))
+
+.PHONY: check-floorplan check-floorplan-cases
+
+check-floorplan: $(FLOW)/detail_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-cases: $(foreach case,$(CASES),check-case-$(case))
+
+check-case-%: $(FLOW)/detail_place.odb
+	@mkdir -p $(FLOW)/cases
+	CASE_DB=$(FLOW)/cases/$*.odb $(OPENROAD) tests/cases/$*.tcl
+	@if CHECK_DB=$(FLOW)/cases/$*.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(FLOW)/cases/$*.log 2>&1; then \
+	   echo "check-case-$*: the check passed a bad design"; exit 1; \
+	 fi
+	@expected=$$(sed -n 's/^# Expect: *//p' tests/cases/$*.tcl); \
+	 if grep -qF -- "$$expected" $(FLOW)/cases/$*.log; then \
+	   echo "check-case-$*: failed as expected ($$expected)"; \
+	 else \
+	   cat $(FLOW)/cases/$*.log; echo "check-case-$*: failed without '$$expected'"; exit 1; \
+	 fi
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)
+include flow/backend.mk
