@@ -109,6 +109,9 @@ MODES := func_hi func_lo scan_shift
 .PHONY: timing
 timing: $(foreach mode,$(MODES),$(FLOW)/reports/timing_$(mode).rpt)
 
+# Pattern stamps are kept, or make would delete them as intermediates
+.PRECIOUS: $(FLOW)/reports/timing_%.stamp
+
 $(FLOW)/reports/timing_%.stamp: $(FLOW)/detail_place.odb flow/report_timing.tcl $(KIT) $(SDC) FORCE
 	$(stamp)
 
@@ -126,14 +129,16 @@ CASES := $(basename $(notdir $(wildcard tests/cases/*.tcl)))
 
 .PHONY: check-floorplan check-floorplan-cases
 
-check-floorplan: $(FLOW)/detail_place.odb
+FLOOR_DB ?= $(FLOW)/detail_place.odb
+
+check-floorplan: $(FLOOR_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-cases: $(foreach case,$(CASES),check-case-$(case))
 
-check-case-%: $(FLOW)/detail_place.odb
+check-case-%: $(FLOOR_DB)
 	@mkdir -p $(FLOW)/cases
-	CASE_DB=$(FLOW)/cases/$*.odb $(OPENROAD) tests/cases/$*.tcl
+	CHECK_DB=$< CASE_DB=$(FLOW)/cases/$*.odb $(OPENROAD) tests/cases/$*.tcl
 	@if CHECK_DB=$(FLOW)/cases/$*.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	      > $(FLOW)/cases/$*.log 2>&1; then \
 	   echo "check-case-$*: the check passed a bad design"; exit 1; \
@@ -152,4 +157,36 @@ check-case-%: $(FLOW)/detail_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+
+# ============================================================================
+# Own checks and sign-off
+# ============================================================================
+
 include flow/backend.mk
+include tests/checks.mk
+include scripts/checks.mk
+
+SIGNOFF := signoff run signoff/dcs_top.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function checks of the RTL, the flow through global placement with the
+# constraints held to the limits, and the floorplan, reset and rate switch
+# checks with their bad cases.
+.PHONY: ci ci-function ci-early ci-floorplan ci-rtl-checks
+
+ci: ci-function ci-early ci-floorplan ci-rtl-checks
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+ci-early: $(FLOW)/global_place.odb
+	$(SIGNOFF) --early $< --out build/signoff/ci_early
+
+ci-floorplan: $(FLOW)/global_place.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases FLOOR_DB=$<
+
+ci-rtl-checks:
+	$(MAKE) --no-print-directory check-xreset check-xreset-bad check-rate-switch check-rate-switch-bad

@@ -5,7 +5,7 @@
 
 # Expect: FAIL  no cell inside a keep-out
 
-read_db build/flow/detail_place.odb
+read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set sram  [$block findInst u_decode.u_table0.u_ram]

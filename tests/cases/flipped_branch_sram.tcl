@@ -5,7 +5,7 @@
 
 # Expect: u_branch.g_ram\[2\].u_sram.u_ram orientation R0, expected MY
 
-read_db build/flow/detail_place.odb
+read_db $::env(CHECK_DB)
 
 set sram [[ord::get_db_block] findInst {u_branch.g_ram\[2\].u_sram.u_ram}]
 set box  [$sram getBBox]

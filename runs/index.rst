@@ -1,0 +1,20 @@
+=================
+dcs_top flow runs
+=================
+
+The table lists every flow run of ``dcs_top`` that decided something. Times are
+setup slack at the SS corner with 5% OCV and 35 ps uncertainty in ``func_hi``,
+with ideal clocks and placement parasitics before the clock tree. Hold,
+overflow and DRC are given once the stage that measures them has run. Area is
+the standard-cell area without fill, taps or macros.
+
+===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
+Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Area (um2)  Record
+===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
+1    22585e8  detail place   -6.8        -17.0      n/a      n/a       n/a    8,302       `First synthesis and entry count`_
+2    a143a37  detail place   +3.5        0.0        n/a      n/a       n/a    8,374       `First synthesis and entry count`_
+3    467ca18  detail place   -14.1       -60.8      n/a      n/a       n/a    7,360       `Placement at six entries`_
+===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
+
+.. _First synthesis and entry count: 001_entry_count.rst
+.. _Placement at six entries: 002_placement_six_entries.rst
