@@ -1,6 +1,6 @@
-================================
+============================================
 Run 1 and 2: first synthesis and entry count
-================================
+============================================
 
 The first full synthesis of ``dcs_top`` with ``PENDING_ENTRIES`` at its planned
 value of 8 gave 64,255 cells (ORFS synthesis at the WC corner, 12 SRAMs

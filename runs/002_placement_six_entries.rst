@@ -1,6 +1,6 @@
-=================================
+===============================
 Run 3: placement at six entries
-=================================
+===============================
 
 With ``PENDING_ENTRIES`` at 6 the core width was re-derived from the scan
 netlist for 53% utilization at 1.3 tall to 1 wide, giving a core of
