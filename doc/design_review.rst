@@ -20,21 +20,21 @@ The findings of the first review are listed below.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "R1", "A window full of far-future events holds the pipeline for about 190 cycles. On release the held words of other channels fail the slack check and are dropped.", "serious", "The slack check flags and never drops. A late word is written, issued with its late flag and counted.", "``test=late_hold``"
+   "R1", "A window full of far-future events holds the pipeline for about 190 cycles. On release the held words of other channels fail the slack check and are dropped.", "serious", "The slack check flags and never drops. A late word is written, issued with its late flag and counted.", "``test=window``"
    "R2", "A rewrite of the head arrives in the cycle the head issues. The rewrite passes its check on the new time, so the correction is lost or two pulses go out unflagged.", "serious", "A rewrite is on time only when its target is pending and not issuing in that cycle. Otherwise it is inserted late and counted.", "``test=rewrite``"
    "R3", "A rewrite in place moves entry 100 to 110 ahead of entry 105, which then issues 6 cycles late.", "serious", "The target is removed and the new word inserted in time order at one edge.", "``test=rewrite``"
    "R4", "A 32-bit host write to a 64-bit branch word or one half of a decode entry lets a result read a half-new entry.", "serious", "STAGE holds the other half, and the whole entry is committed in one slot.", "``test=tables``"
    "R5", "Latency counted from E0 hides two cycles. With two spare registers the loop would be 11 cycles port to port.", "serious", "Latency is 9 cycles port to port with one spare cycle.", "``test=workload``, figure ``loop_latency_cycles``"
-   "R6", "The hold gated the windows, so the head was issued every cycle without leaving and the hold never released.", "serious", "The hold stops only IN to EV and WR. Windows, dispatch and the counter run on the free clock.", "``test=late_hold``"
-   "R7", "A reset of one domain left the toggle handshake out of phase, so the core ran an access the host never made.", "serious", "Four-phase level handshake. Each domain's reset clears both sides, and a new request waits for a low acknowledge.", "``test=resets``"
-   "R8", "A port completed a transfer at the edge after its reset asserted, and the result was lost in reset.", "serious", "Superseded by the synchronized reset of 2R5. A domain and its ports enter reset at one edge of their clock.", "``test=resets``"
+   "R6", "The hold gated the windows, so the head was issued every cycle without leaving and the hold never released.", "serious", "The hold stops only IN to EV and WR. Windows, dispatch and the counter run on the free clock.", "``test=window``"
+   "R7", "A reset of one domain left the toggle handshake out of phase, so the core ran an access the host never made.", "serious", "Four-phase level handshake. Each domain's reset clears both sides, and a new request waits for a low acknowledge.", "``test=reset_core``, ``test=reset_reg``"
+   "R8", "A port completed a transfer at the edge after its reset asserted, and the result was lost in reset.", "serious", "Superseded by the synchronized reset of 2R5. A domain and its ports enter reset at one edge of their clock.", "``test=reset_core``, ``test=reset_reg``"
    "R9", "Near the counter wrap an event at 0x0000_0004 sorts ahead of one at 0xFFFF_FFF8, which issues 13 cycles late.", "serious", "Every time comparison uses the signed 32-bit difference. TIME can be loaded to start near the wrap.", "``test=wrap``"
-   "R10", "The strips added up to 153 um, or 157.8 um with LEF sizes and keep-outs, against a 143 um core.", "serious", "Macro columns from LEF sizes (29.1 and 18.7 um), queue 41 um, west and center share 54 um.", "Floorplan record in ``runs/`` with placement picture"
+   "R10", "The strips added up to 153 um, or 157.8 um with LEF sizes and keep-outs, against a 143 um core.", "serious", "Macro columns from LEF sizes (29.1 and 18.7 um), queue 41 um, west and center share 54 um.", "Run 3 in ``runs/`` (core 144.40 x 187.65 um) and the placement picture"
    "R11", "With LVT clock cells the ICG, OR and test mux take 82 ps at SS, which gives 382 ps of insertion against 350.", "serious", "Every clock-path cell is SLVT. Budget 70 ps above the mux and 260 ps below.", "Clock tree insertion report in ``runs/``, both modes"
    "R12", "A hand-built trunk left gated branches unbalanced, with 84 ps of skew against 80.", "serious", "The tree is built from the mux output with M5 wire estimates, gated and free branches together.", "Clock tree skew report in ``runs/``, both modes"
-   "R13", "At 12 entries the window flops and selects fill 67% of a 30 um queue strip.", "serious", "The queue strip is 41 um wide for 12 entries at about 55%.", "Placement density map in ``runs/``"
+   "R13", "At 12 entries the window flops and selects fill 67% of a 30 um queue strip.", "serious", "The queue strip is 41 um wide for 12 entries at about 55%.", "Placement density picture of run 3 in ``runs/`` (6 entries)"
    "M1", "A rewrite by tag is ambiguous when two pending entries share the tag.", "minor", "The earliest entry of the tag is taken.", "``test=rewrite``"
-   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "Matched inverting cells in the OR stage. The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``test=rate_switch``, duty record in ``runs/``"
+   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "Matched inverting cells in the OR stage. The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``make check-rate-switch`` on RTL (588.235 ps); the netlist with SDF at SS and FF is not yet run"
    "M3", "M6 and M8 both run horizontally, so unrelated pitches leave M8 straps unconnected.", "minor", "Each M8 strap lies over an M6 strap, joined by M7 landing arrays with gaps for M7 signals.", "Grid and IR analysis record in ``runs/``"
 
 Second review of the plan
@@ -46,11 +46,11 @@ A second reading of the plan gave the five cases below, each of which held for t
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "2R1", "A window one short of full holds the pipeline, so a rewrite of its head waits until the head issues unchanged at its old time, and the rewrite then goes out late as a second pulse.", "serious", "The hold rule is exact. It holds only for a word that adds an entry to a window that will be full, so a rewrite of a pending entry never holds, and a program that needs at most N entries per window never holds.", "``test=late_hold``"
-   "2R2", "A late word sorted ahead of an on-time entry delays it by a cycle, and the delayed entry issues without a late flag or a miss.", "serious", "Dispatch sets the late flag and counts a miss when an entry issues after its time without the flag.", "``test=late_hold``"
-   "2R3", "Neighbours switch their clocks on other edges than the block, so a rate switch under load repeats or loses a transfer.", "serious", "Switch sequence with PAUSE. Both ports are idle while paused, so no edge order matters.", "``test=rate_switch``"
-   "2R4", "After a host reset, a slot held in the pipeline returns and answers the next host request with the wrong data.", "serious", "A slot in flight at a host reset is cancelled and its response discarded. No new access starts until it has returned.", "``test=resets``"
-   "2R5", "A reset gate after the output register changes host_ack, res_ready or evt_valid between clock edges, inside the neighbour's setup window.", "serious", "Reset assertion is synchronized as well as release, so outputs change only at their own clock edges.", "``test=resets``, clock-domain crossing check of ``signoff``"
+   "2R1", "A window one short of full holds the pipeline, so a rewrite of its head waits until the head issues unchanged at its old time, and the rewrite then goes out late as a second pulse.", "serious", "The hold rule is exact. It holds only for a word that adds an entry to a window that will be full, so a rewrite of a pending entry never holds, and a program that needs at most N entries per window never holds.", "``test=window``"
+   "2R2", "A late word sorted ahead of an on-time entry delays it by a cycle, and the delayed entry issues without a late flag or a miss.", "serious", "Dispatch sets the late flag and counts a miss when an entry issues after its time without the flag.", "``test=rewrite``"
+   "2R3", "Neighbours switch their clocks on other edges than the block, so a rate switch under load repeats or loses a transfer.", "serious", "Switch sequence with PAUSE. Both ports are idle while paused, so no edge order matters.", "``test=rate``, ``make check-rate-switch``"
+   "2R4", "After a host reset, a slot held in the pipeline returns and answers the next host request with the wrong data.", "serious", "A slot in flight at a host reset is cancelled and its response discarded. No new access starts until it has returned.", "``test=reset_reg``"
+   "2R5", "A reset gate after the output register changes host_ack, res_ready or evt_valid between clock edges, inside the neighbour's setup window.", "serious", "Reset assertion is synchronized as well as release, so outputs change only at their own clock edges.", "``test=reset_core``, ``test=reset_reg``, clock-domain crossing check of ``signoff``"
 
 Changes since the plan
 ======================
@@ -62,6 +62,6 @@ listed below.
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "C1", "The skid buffer is removed. A result offered in the cycle in which the hold rises would reach a held IN stage and be lost.", "serious", "``res_ready`` is registered from the same next state as ``hold_q``, so it is low in every held cycle.", "``test=late_hold`` with ``res_valid`` always high, assertion that no result is accepted while held"
-   "C2", "A hold interrupts an SRAM read. A macro clocked with its enable low during the hold makes its output unknown, and a re-issued slot write would repeat.", "serious", "The SRAMs of held stages sit behind the stage clock gates, so the read data stays at the macro output and nothing is re-issued.", "``test=late_hold`` on RTL and netlist, clock tree report with the gated SRAM clock pins"
-   "C3", "With synchronized assertion a reset needs a running clock, and a core reset of 4 core cycles is shorter than one reg_clk period, so the host port can miss it.", "minor", "Each reset must be held at least 4 cycles of its own clock while that clock runs, and the core reset also at least 4 cycles of reg_clk.", "``test=resets`` with the shortest resets"
+   "C1", "The skid buffer is removed. A result offered in the cycle in which the hold rises would reach a held IN stage and be lost.", "serious", "``res_ready`` is registered from the same next state as ``hold_q``, so it is low in every held cycle.", "``test=window`` and ``test=workload``, which compare ``res_ready`` with the model every cycle"
+   "C2", "A hold interrupts an SRAM read. A macro clocked with its enable low during the hold makes its output unknown, and a re-issued slot write would repeat.", "serious", "The SRAMs of held stages sit behind the stage clock gates, so the read data stays at the macro output and nothing is re-issued.", "``test=window`` on RTL, and the gate-level runs of ``signoff``"
+   "C3", "With synchronized assertion a reset needs a running clock, and a core reset of 4 core cycles is shorter than one reg_clk period, so the host port can miss it.", "minor", "Each reset must be held at least 4 cycles of its own clock while that clock runs, and the core reset also at least 4 cycles of reg_clk.", "``test=reset_core`` with the shortest resets"

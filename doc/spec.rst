@@ -560,7 +560,7 @@ Utilization                        own script                53%
 Routing layers                     ``signoff``               M1 to M7 for signals, M8 and M9 for
                                                              power
 Static IR drop                     ``signoff``               3% per rail or less
-Rate switch                        ``test=rate_switch``,     No phase under 588 ps at the mux
-                                   netlist with SDF at SS    output, no result or event lost
-                                   and FF
+Rate switch                        ``test=rate``, own        No phase under 588 ps at the mux
+                                   script on RTL, netlist    output, no result or event lost
+                                   with SDF at SS and FF
 =================================  ========================  ======================================
