@@ -51,6 +51,22 @@ set_output_delay {*}$core_outside -max $core_output_max $core_outputs
 set_output_delay {*}$core_outside -min 0.0              $core_outputs
 
 # ----------------------------------------------------------------------------
+# core_clk: scan ports outside shift
+# ----------------------------------------------------------------------------
+
+# With scan_enable held low, scan_in reaches only scan inputs that the flops
+# ignore, but the last flop of each chain, a core_clk flop, still drives its
+# scan_out. Both take 40% of the core period, rounded up to 0.1 ps.
+set scan_inputs   [get_ports {scan_in[*]}]
+set scan_outputs  [get_ports {scan_out[*]}]
+set scan_budget   [expr {ceil(4.0 * $core_period) / 10.0}]
+
+set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$core_outside -min 0.0          $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0.0          $scan_outputs
+
+# ----------------------------------------------------------------------------
 # reg_clk: south host port
 # ----------------------------------------------------------------------------
 
