@@ -172,9 +172,10 @@ SIGNOFF := signoff run signoff/dcs_top.toml
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function checks of the RTL, the flow through global placement with the
+# Function checks of the RTL, the flow through detailed placement with the
 # constraints held to the limits, and the floorplan, reset and rate switch
-# checks with their bad cases.
+# checks with their bad cases. The floorplan check reads the legalized
+# placement, since global placement still lets cells overlap the keep-outs.
 .PHONY: ci ci-function ci-early ci-floorplan ci-rtl-checks
 
 ci: ci-function ci-early ci-floorplan ci-rtl-checks
@@ -182,10 +183,10 @@ ci: ci-function ci-early ci-floorplan ci-rtl-checks
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-ci-early: $(FLOW)/global_place.odb
+ci-early: $(FLOW)/detail_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/ci_early
 
-ci-floorplan: $(FLOW)/global_place.odb
+ci-floorplan: $(FLOW)/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases FLOOR_DB=$<
 
 ci-rtl-checks:
