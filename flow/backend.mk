@@ -1,0 +1,99 @@
+# ============================================================================
+# backend.mk
+# Back-end stages from detailed placement to GDS
+# ============================================================================
+
+# Included by the root Makefile, whose FLOW, OPENROAD, KIT, SDC, stamp and
+# stage rule it uses.
+
+BACKEND_TCL := flow/backend.tcl
+
+.PHONY: backend scan_stitch cts global_route detail_route eco final gds backend-reports
+
+backend: $(FLOW)/final.gds
+
+scan_stitch:  $(FLOW)/scan_stitch.odb
+cts:          $(FLOW)/cts.odb
+global_route: $(FLOW)/global_route.odb
+detail_route: $(FLOW)/detail_route.odb
+eco:          $(FLOW)/eco.odb
+final:        $(FLOW)/final.odb
+gds:          $(FLOW)/final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW)/scan_stitch.stamp: $(FLOW)/detail_place.odb flow/scan_stitch.tcl $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/cts.stamp: $(FLOW)/scan_stitch.odb flow/cts.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/global_route.stamp: $(FLOW)/cts.odb flow/global_route.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT) FORCE
+	$(stamp)
+
+$(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/final.stamp: $(FLOW)/eco.odb flow/final.tcl $(KIT) FORCE
+	$(stamp)
+
+$(FLOW)/final.def: $(FLOW)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout reads the DEF with the platform's technology, whose LEF paths are
+# written relative to the DEF's folder, and merges the cell layouts. The
+# fakeram macros have no layout and stay empty cells.
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+FLAVOURS    := L R SL
+LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavour,$(FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+               $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeram_256x64.lef
+CELL_GDS    := $(foreach flavour,$(FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
+	@mkdir -p $(FLOW)/logs
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=dcs_top \
+	  -rd in_def=$(FLOW)/final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FLOW)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 || \
+	  { tail -20 $(FLOW)/logs/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing by stage, mode and corner
+# ----------------------------------------------------------------------------
+
+REPORT_STAGES  := cts detail_route final
+REPORT_MODES   := func_hi func_lo scan_shift
+REPORT_CORNERS := slow fast
+STAGE_REPORTS  := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(REPORT_MODES), \
+                    $(foreach corner,$(REPORT_CORNERS),$(FLOW)/reports/$(stage)-$(mode)-$(corner).rpt)))
+
+backend-reports: $(STAGE_REPORTS)
+
+define stage_report
+$(FLOW)/reports/$(1)-$(2)-$(3).stamp: $(FLOW)/$(1).odb flow/report_stage.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$$(stamp)
+
+$(FLOW)/reports/$(1)-$(2)-$(3).rpt: $(FLOW)/reports/$(1)-$(2)-$(3).stamp
+	STAGE=$(1) MODE=$(2) CORNER=$(3) $(OPENROAD) flow/report_stage.tcl > $$@
+endef
+
+$(foreach stage,$(REPORT_STAGES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS), \
+  $(eval $(call stage_report,$(stage),$(mode),$(corner))))))
