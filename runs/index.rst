@@ -4,7 +4,8 @@ dcs_top flow runs
 
 The table lists every flow run of ``dcs_top`` that decided something. Times are
 setup slack at the SS corner with 5% OCV and 35 ps uncertainty in ``func_hi``,
-with ideal clocks and placement parasitics before the clock tree. Hold,
+with ideal clocks and placement parasitics before the clock tree and the
+stage's own parasitics after it; hold is at FF. Hold,
 overflow and DRC are given once the stage that measures them has run. Area is
 the standard-cell area without fill, taps or macros.
 
@@ -14,7 +15,9 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 1    22585e8  detail place   -6.8        -17.0      n/a      n/a       n/a    8,302       `First synthesis and entry count`_
 2    a143a37  detail place   +3.5        0.0        n/a      n/a       n/a    8,374       `First synthesis and entry count`_
 3    467ca18  detail place   -14.1       -60.8      n/a      n/a       n/a    7,360       `Placement at six entries`_
+4    47ce51b  global route   -182.6      n/a        -47.9    0         n/a    7,725       `Scan stitching, clock trees and routing`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
+.. _Scan stitching, clock trees and routing: 003_clock_tree_and_route.rst

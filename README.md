@@ -34,16 +34,20 @@ sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (SS, 5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -14.1 ps WNS, -60.8 ps TNS at placement | runs/ run 3, 467ca18 |
+| core_clk setup, func_hi (SS, 5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -14.1 ps at placement, -182.6 ps after global routing | runs/ runs 3 and 4 |
 | core_clk setup, func_lo | slack >= 0 at 1600 ps | +409.4 ps at placement | runs/ run 3, 467ca18 |
-| Hold (FF), insertion, skew, mode difference | 10 ps, 350 ps, 80 ps, 20 ps | not measured (no clock tree yet) | |
+| Hold | slack >= 0 at FF, 10 ps uncertainty | -47.9 ps after global routing (no hold repair acted) | runs/ run 4, 47ce51b |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 388 to 503 ps after global routing (miss) | runs/ run 4, 47ce51b |
+| Skew within core_clk | <= 80 ps | 114.5 ps after global routing (miss) | runs/ run 4, 47ce51b |
+| Mean insertion, func_hi against func_lo | <= 20 ps | 1.5 ps after the first tree | `make check-insertion` on run 4's first tree |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload`, 467ca18 |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload`, 467ca18 |
 | SLVT share | <= 35% of cells | 22.3% placed (28.9% after synthesis) | run 3, 467ca18 |
 | Utilization | 53% | 53.5% | run 3, 467ca18 |
 | Outline | 1.3 tall to 1 wide | core 144.40 x 187.65 um | run 3, 467ca18 |
 | Rate switch, shortest phase at the mux output | >= 588 ps | 588.235 ps high and low, RTL without cell delays, nothing lost in 24 switches | `make check-rate-switch` |
-| Routing layers, static IR drop, DRC, LVS | M1 to M7, 3% per rail | not measured (not routed) | |
+| Routing layers | signals M1 to M7 | global routing on M2 to M7 with no overflow | runs/ run 4, 47ce51b |
+| Static IR drop, DRC, LVS | 3% per rail, no error | not measured (no routed database yet) | |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, 467ca18 |
 | Coverage | 90% lines and branches | 98.6% lines, 96.8% branches | signoff coverage, 467ca18 |
 
