@@ -18,14 +18,6 @@ SRAMs in the north-west corner, decode SRAMs back to back with branch column A,
 the queue strip between the two branch columns, and column B on the east edge.
 It is drawn by `scripts/layout_image.tcl`.
 
-## Status
-
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through detailed placement are in place and pass their checks; the clock tree,
-routing, GDS and the full sign-off run are the open work, listed in
-`signoff/pending` once a full run has shown each miss. RTL freeze has not been
-declared.
-
 ## Targets and measured results
 
 Each figure names the run or check that made it and the commit it ran on.
@@ -51,6 +43,16 @@ sign-off figures.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, 467ca18 |
 | Coverage | 90% lines and branches | 98.6% lines, 96.8% branches | signoff coverage, 467ca18 |
 
+## Status
+
+The design is **not signed off**. The RTL, testbench, constraints and the flow
+through detailed placement pass their checks. Scan stitching, the clock trees
+and global routing have run (runs/ run 4), but the core tree misses its
+insertion and skew limits, setup and hold are not closed, and detailed
+routing has not finished, so there is no routed database, GDS or full
+sign-off run yet. The misses that the project's own checks showed are listed
+in `signoff/pending`. RTL freeze has not been declared.
+
 ## Required tools
 
 The flow needs the tools installed on this machine: OpenROAD and
@@ -66,9 +68,9 @@ This runs what CI runs on every landing: `signoff run --only
 lock,design,bench,mutants,coverage`; the flow from synthesis through global
 placement with `signoff run --early` on the placed database; the floorplan and
 scan target check with its two bad cases; and the four-state reset check and
-the rate switch check, each with its bad case. On 8 threads it takes about 45
-minutes, most of it in timing-driven global placement, which is over the
-20 minutes aimed at.
+the rate switch check, each with its bad case. On a clean clone it took about
+40 minutes on 8 threads, most of it in timing-driven global placement, which
+is over the 20 minutes aimed at.
 
 ## Layout of the repository
 
@@ -89,15 +91,18 @@ Each stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and the full `signoff run` in all three modes.
-- The own checks for insertion and skew, SLVT share on the final layout, and
-  the scan shift simulation are written against the back end, which has not
-  produced a routed database yet.
+- Close setup and hold after the clock tree: the repair after the tree changed
+  nothing in run 4, and the worst setup path (time counter, dispatch compare,
+  saturating miss counter) is the same at every stage.
+- Bring the core tree under 350 ps of insertion and 80 ps of skew.
+- Detailed routing, fill, GDS, the ECO stage and the full `signoff run` in all
+  three modes; then RTL freeze and the fixed outline.
 - Mutant survivors that no port can show: `u_decode.lk_slot[14]` (the history
   slot kind past EX, where history and rule slots behave alike), and two in
   the reset of `u_coprocessor.op_write`, which the next edge rewrites from
   stages that are themselves in reset for the specified four cycles.
-- Global placement reports a weighted routing congestion of 1.14, which is a
-  risk for global routing.
+- Global placement reports a weighted routing congestion of 1.14, although
+  global routing had no overflow.
 - The M7 layer of the grid carries continuous straps where the plan has short
   landing arrays.
+- The east-edge pin order file is not written yet.
