@@ -169,6 +169,18 @@ include scripts/checks.mk
 SIGNOFF := signoff run signoff/dcs_top.toml
 
 # ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+# The east pin order is written from the latest placed or routed database and
+# committed as doc/east_pin_order.txt.
+PIN_DB ?= $(FLOW)/detail_place.odb
+
+.PHONY: pin-order
+pin-order: $(PIN_DB)
+	PIN_DB=$< PIN_ORDER=doc/east_pin_order.txt $(OPENROAD) scripts/pin_order.tcl
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
