@@ -83,7 +83,7 @@ is over the 20 minutes aimed at.
 | `scripts/` | Own checks and the layout picture |
 | `tests/` | Reset and rate switch checks; `tests/cases/` holds their bad inputs |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, integration notes, review table |
+| `doc/` | Specification, interface, integration notes, review table, east pin order |
 | `runs/` | Run table and records |
 
 `build/` holds every result and is rebuilt from committed files by `make`.
@@ -105,4 +105,3 @@ Each stage reruns when the content of its inputs changes.
   global routing had no overflow.
 - The M7 layer of the grid carries continuous straps where the plan has short
   landing arrays.
-- The east-edge pin order file is not written yet.
