@@ -66,11 +66,40 @@ parasitics the core tree measured 388 to 503 ps of insertion with 114.5 ps of
 skew, and ``func_hi`` setup was -182.6 ps with -47.9 ps of hold.
 
 Detailed routing was started at that point to show the remaining problems,
-although the flow's rule is to wait until timing is nearly met. Its first
-pass ended with 19,947 violations after about 28 minutes, and the second pass
-stood at 15,224 violations at 40% when the run was stopped, so no routed
-database exists yet. The violation count and the setup miss both say that
-the next run must first close timing at global routing.
+although the flow's rule is to wait until timing is nearly met. The run was
+made with ``BACKEND_REPAIR=0`` (no setup, hold or slew repair at any stage)
+and ``DROUTE_END_ITER=10``, straight from ``openroad`` and not through make, so
+no stage stamps exist for it. Detailed routing took 2 h 05 min, with a peak of
+23 GB, and left 8 router violations. All 8 are M4 spacing at an SRAM's bit-0
+read-data pin beside the macro stacked below it, because the stacks have no
+gap. Fill completed every row, and the GDS was streamed from the routed
+database. ``signoff``, DRC, LVS and the scan shift simulation were not run on
+it.
+
+The extracted timing of the routed database is listed below (WNS / TNS /
+worst hold, ps).
+
+===========  =======================  =================
+Mode         SS                       FF
+===========  =======================  =================
+func_hi      -178.2 / -117,662 / -46  +322.5 / 0 / -63
+func_lo      +245.3 / 0 / -46         +622.6 / 0 / -63
+scan_shift   +1,001 / 0 / -88         +1,064 / 0 / -81
+===========  =======================  =================
+
+The core clock budgets after routing (SS, both modes) are listed below.
+
+==================================  ==========  ==========  =====
+Figure                              func_hi     func_lo     Limit
+==================================  ==========  ==========  =====
+Insertion, pin to flop or SRAM      361-461 ps  360-460 ps  350
+Skew within core_clk                100 ps      100 ps      80
+Port registers from the mean        38 ps       38 ps       30
+==================================  ==========  ==========  =====
+
+The SRAM clock pins arrive about 85 ps after the flops because of their 35 to
+155 um leaf wires, which is most of the skew. The worst setup path loses about
+66 ps to skew, and 26 max-slew misses remain.
 
 Diagnosis and next fixes
 ========================
@@ -79,12 +108,15 @@ Diagnosis and next fixes
    skew limit. The common path up to the mux output is now short, so the
    excess lies in the tree below it and in the gated branches, which the
    tree builder balances only coarsely.
-2. Timing repair did not act after the tree. The stage must be checked for
-   the corner set-up and dont-use list that repair sees before anything else
-   is tuned.
+2. No repair ran in this run. In a trial at 63k cells with both corners
+   loaded, ``repair_timing -setup`` after the tree had not finished after 30
+   minutes; a bounded repair (``-max_passes 3``) has not been run yet, nor
+   has the repair path of the ECO stage.
 3. The worst setup path is a logic depth problem in the dispatch and miss
    counter (about 1,100 ps of data path at SS). Registering the dispatch miss
    before the saturating add moves half of it into the next cycle; this is an
    RTL change for the RTL freeze review.
 4. The SRAM address hold misses need delay on the address nets or an earlier
    SRAM clock, which the hold repair supplies once it runs.
+5. The SRAM stacks need a gap, or their bit-0 read-data pins need room, to
+   clear the M4 spacing violations.

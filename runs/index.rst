@@ -16,6 +16,7 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 2    a143a37  detail place   +3.5        0.0        n/a      n/a       n/a    8,374       `First synthesis and entry count`_
 3    467ca18  detail place   -14.1       -60.8      n/a      n/a       n/a    7,360       `Placement at six entries`_
 4    47ce51b  global route   -182.6      n/a        -47.9    0         n/a    7,725       `Scan stitching, clock trees and routing`_
+4    47ce51b  detail route   -178.2      -117,662   -63.3    0         8      7,725       `Scan stitching, clock trees and routing`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 .. _First synthesis and entry count: 001_entry_count.rst

@@ -26,11 +26,11 @@ sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (SS, 5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -14.1 ps at placement, -182.6 ps after global routing | runs/ runs 3 and 4 |
+| core_clk setup, func_hi (SS, 5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -14.1 ps at placement, -178.2 ps routed and extracted, no repair | runs/ runs 3 and 4 |
 | core_clk setup, func_lo | slack >= 0 at 1600 ps | +409.4 ps at placement | runs/ run 3, 467ca18 |
-| Hold | slack >= 0 at FF, 10 ps uncertainty | -47.9 ps after global routing (no hold repair acted) | runs/ run 4, 47ce51b |
-| Insertion, pin to every flop and SRAM | <= 350 ps | 388 to 503 ps after global routing (miss) | runs/ run 4, 47ce51b |
-| Skew within core_clk | <= 80 ps | 114.5 ps after global routing (miss) | runs/ run 4, 47ce51b |
+| Hold | slack >= 0 at FF, 10 ps uncertainty | -63.3 ps at FF, routed, no repair | runs/ run 4, 47ce51b |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 361 to 461 ps routed (miss) | runs/ run 4, 47ce51b |
+| Skew within core_clk | <= 80 ps | 100 ps routed (miss) | runs/ run 4, 47ce51b |
 | Mean insertion, func_hi against func_lo | <= 20 ps | 1.5 ps after the first tree | `make check-insertion` on run 4's first tree |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload`, 467ca18 |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload`, 467ca18 |
@@ -39,7 +39,8 @@ sign-off figures.
 | Outline | 1.3 tall to 1 wide | core 144.40 x 187.65 um | run 3, 467ca18 |
 | Rate switch, shortest phase at the mux output | >= 588 ps | 588.235 ps high and low, RTL without cell delays, nothing lost in 24 switches | `make check-rate-switch` |
 | Routing layers | signals M1 to M7 | global routing on M2 to M7 with no overflow | runs/ run 4, 47ce51b |
-| Static IR drop, DRC, LVS | 3% per rail, no error | not measured (no routed database yet) | |
+| Router violations | none | 8 (M4 spacing at stacked SRAM pins) | runs/ run 4, 47ce51b |
+| Static IR drop, DRC, LVS | 3% per rail, no error | not run | |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, 467ca18 |
 | Coverage | 90% lines and branches | 98.6% lines, 96.8% branches | signoff coverage, 467ca18 |
 
@@ -47,10 +48,10 @@ sign-off figures.
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
 through detailed placement pass their checks. Scan stitching, the clock trees
-and global routing have run (runs/ run 4), but the core tree misses its
-insertion and skew limits, setup and hold are not closed, and detailed
-routing has not finished, so there is no routed database, GDS or full
-sign-off run yet. The misses that the project's own checks showed are listed
+and global routing have run (runs/ run 4), and run 4 was routed and streamed
+to GDS with every timing repair switched off. The core tree misses its
+insertion and skew limits, setup and hold are not closed, 8 router
+violations remain, and no full sign-off run has been made. The misses that the project's own checks showed are listed
 in `signoff/pending`. RTL freeze has not been declared.
 
 ## Required tools
@@ -95,8 +96,10 @@ Each stage reruns when the content of its inputs changes.
   nothing in run 4, and the worst setup path (time counter, dispatch compare,
   saturating miss counter) is the same at every stage.
 - Bring the core tree under 350 ps of insertion and 80 ps of skew.
-- Detailed routing, fill, GDS, the ECO stage and the full `signoff run` in all
-  three modes; then RTL freeze and the fixed outline.
+- Timing repair at each back-end stage, the ECO stage's repair path, and the
+  full `signoff run` in all three modes; then RTL freeze and the fixed outline.
+- The SRAM stacks leave no gap, which gives 8 M4 spacing violations at the
+  bit-0 read-data pins.
 - Mutant survivors that no port can show: `u_decode.lk_slot[14]` (the history
   slot kind past EX, where history and rule slots behave alike), and two in
   the reset of `u_coprocessor.op_write`, which the next edge rewrites from
