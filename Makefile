@@ -31,7 +31,9 @@ KIT      := flow/kit.tcl flow/straps.tcl
 # environment.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job inside the flow's make: its synthesis rule names two targets and,
+# under a parallel make, runs Yosys twice on the same files.
+ORFS         := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=flow/config.mk NUM_CORES=$(THREADS) \
                 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 ORFS_RESULTS := $(FLOW)/orfs/results/asap7/dcs_top/base
