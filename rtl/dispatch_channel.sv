@@ -32,9 +32,10 @@ module dispatch_channel
   logic        overdue;
   logic        dispatch_miss;
 
+  // The equality compare runs beside the subtraction, not after it
   assign lateness      = counter - head.time_stamp;
   assign due           = !lateness[31];
-  assign overdue       = due & (lateness != 32'd0);
+  assign overdue       = due & (counter != head.time_stamp);
   assign issue         = !pause_q & head.valid & due;
   assign dispatch_miss = issue & !head.late & overdue;
 
@@ -69,19 +70,31 @@ module dispatch_channel
   // ==========================================================================
 
   // A clear in the same cycle as a miss is applied first, so that miss
-  // survives the clear.
+  // survives the clear. Both sums are formed ahead of the dispatch decision,
+  // which arrives late and only selects between them.
   logic [15:0] count_base;
-  logic [16:0] count_sum;
+  logic [16:0] count_stay;
+  logic [16:0] count_step;
+  logic [15:0] count_next;
 
   assign count_base = miss_clear ? 16'd0 : miss_count;
-  assign count_sum  = {1'b0, count_base} + {16'd0, wr_miss} + {16'd0, dispatch_miss};
+  assign count_stay = {1'b0, count_base} + {16'd0, wr_miss};
+  assign count_step = {1'b0, count_base} + {15'd0, wr_miss, !wr_miss};
+
+  always_comb begin
+    if (dispatch_miss) begin
+      count_next = count_step[16] ? 16'hFFFF : count_step[15:0];
+    end else begin
+      count_next = count_stay[16] ? 16'hFFFF : count_stay[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_count  <= '0;
       miss_sticky <= 1'b0;
     end else begin
-      miss_count  <= count_sum[16] ? 16'hFFFF : count_sum[15:0];
+      miss_count  <= count_next;
       miss_sticky <= (miss_sticky & !miss_clear) | wr_miss | dispatch_miss;
     end
   end
