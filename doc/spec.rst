@@ -441,10 +441,23 @@ Floorplan
 =========
 
 The outline is a rectangle 1.3 tall to 1 wide at the specification's 53% utilization
-(cells, taps and macros over the core). The first estimate is 7,000 um2 of standard cells
-and 7,022 um2 of macros, which gives a core of (7,000 + 7,022) / 0.53, about 26,500 um2.
-At 1.3 to 1 this is about 143 um wide by 186 um tall. These sizes are re-derived from the
-first synthesis and the chosen N, and the outline is then fixed at RTL freeze.
+(cells, taps and macros over the core). It is derived from the routed layout of run 4
+(``scripts/outline.tcl``), whose areas are listed below.
+
+=================================  ==============
+Item                               Area (um2)
+=================================  ==============
+Standard cells (53,354)            7,616.9
+Taps (3,699)                       107.9
+Macros (12)                        7,022.4
+Total                              14,747.2
+Core at 53%                        27,862.8
+=================================  ==============
+
+At 1.3 to 1 the core is 146.40 um wide by 190.32 um tall. With a 2 um margin on each
+side the die is 150.40 um by 194.32 um, or 29,225.7 um2. This outline is fixed. Cells
+that timing repair adds after run 4 raise the utilization above 53%, and the figure of
+each run is given in its record.
 
 Data flows west to east through five vertical strips. The macro columns take their
 widths from the LEF sizes plus a 2 um keep-out on each pin side. The queue strip is sized
@@ -468,9 +481,11 @@ Column B  18.7 um  Branch SRAMs of channels 1, 3, 5 and 7 flush with the east co
                    um plus 2 um), rows aligned with column A
 ========  =======  =============================================================================
 
-The four branch rows (4 x 42 = 168 um) are stacked without gaps and flush with the north
-core edge, which leaves 18 um of rows at the south, above the 14 um below which a sliver
-of rows would be left unusable. Each macro carries a hard keep-out of 2 um on its exposed
+The four branch rows (4 x 42 um) are stacked flush with the north core edge with gaps of
+1.44 um (30 M4 tracks) between them, 172.3 um in all, which leaves 18 um of rows at the
+south, above the 14 um below which a sliver of rows would be left unusable. The gap keeps
+the bit-0 read pin at each macro's foot clear of the macro below, which broke the M4
+spacing rule where the stacks abutted in run 4. Each macro carries a hard keep-out of 2 um on its exposed
 edges, and soft blockages cover the channels between macros.
 
 The 520 east pins lie on M6 across column B, with channel 0 at the north end and each

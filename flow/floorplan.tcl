@@ -15,9 +15,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is 1.3 tall to 1 wide. Its width was set from the first synthesis
-# so that the scan netlist, taps and macros fill 53% of it.
-set core_width  144.5
+# The core is 1.3 tall to 1 wide. Its width is derived from the routed cells,
+# taps and macros of run 4 so that they fill 53% of it (scripts/outline.tcl).
+set core_width  146.4
 set core_height [expr {1.3 * $core_width}]
 set core_margin 2.0
 
@@ -62,16 +62,18 @@ proc size_of {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Stacks macros downward from top without gaps. The SRAM height (42 um) is a
-# whole number of M4 tracks, so snapping the first one keeps every pin of the
-# stack on an M4 track.
-set m4_pitch 0.048
+# Stacks macros downward from top. The SRAM height (42 um) and the gap are
+# whole numbers of M4 tracks, so snapping the first one keeps every pin of the
+# stack on an M4 track. The gap clears the bit-0 read pin at each macro's foot
+# from the obstruction of the macro below, which abutted stacks violated on M4.
+set m4_pitch  0.048
+set stack_gap [expr {30 * $m4_pitch}]
 proc place_stack {instances x top orient} {
-  global m4_pitch
+  global m4_pitch stack_gap
   set y [expr {floor(($top - [lindex [size_of [lindex $instances 0]] 1]) / $m4_pitch) * $m4_pitch}]
   foreach inst $instances {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    set y [expr {$y - [lindex [size_of $inst] 1]}]
+    set y [expr {$y - [lindex [size_of $inst] 1] - $stack_gap}]
   }
 }
 

@@ -60,7 +60,9 @@ check [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
 
 # Orientation and column of each SRAM: history MY flush west, decode R0,
 # branch channels 0, 2, 4, 6 MY and 1, 3, 5, 7 R0 flush east, channel 0 in
-# the north row and both columns row by row at the same height.
+# the north row and both columns row by row at the same height, with a gap
+# of 30 M4 tracks between the rows.
+set stack_gap 1.44
 set macros {}
 set row_bottom {}
 foreach inst [$block getInsts] {
@@ -80,7 +82,7 @@ foreach inst [$block getInsts] {
     set expected [expr {$channel % 2 ? "R0" : "MY"}]
     check [expr {[$inst getOrient] eq $expected}] "$name orientation [$inst getOrient], expected $expected"
     set row [expr {$channel / 2}]
-    set row_top [expr {$core_top - $row * [um [$box getDY]]}]
+    set row_top [expr {$core_top - $row * ([um [$box getDY]] + $stack_gap)}]
     check [expr {abs($top - $row_top) < 0.1}] [format "%s in row %d, top at %.2f um" $name $row $top]
     if {$channel % 2} {
       check [expr {abs($right - $core_right) < 0.01}] "$name flush with the east core edge"
