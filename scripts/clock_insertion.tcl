@@ -64,8 +64,16 @@ if {[info exists ::env(INSERTION_MODE)]} {
     read_spef $::env(INSERTION_SPEF)
     set parasitics "SPEF $::env(INSERTION_SPEF)"
   } elseif {$routed} {
+    # The timer ignores parasitics that extraction leaves in the session,
+    # which once made this report 160 ps early. They pass through a SPEF.
+    file mkdir $report_dir
+    set spef $report_dir/insertion_$mode.spef
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from the routed wires"
   } else {
     # Clock wires estimated on M5, as the tree was built
