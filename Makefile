@@ -171,6 +171,28 @@ include scripts/checks.mk
 SIGNOFF := signoff run signoff/dcs_top.toml
 
 # ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt as its inputs require, then the sign-off command
+# judges the layout and the own checks run on it. The own checks run even
+# when the command fails, and the target fails if either does.
+.PHONY: signoff signoff-run own-checks
+
+signoff: $(FLOW)/final.gds
+	@status=0; \
+	 $(MAKE) --no-print-directory signoff-run || status=1; \
+	 $(MAKE) --no-print-directory -k own-checks || status=1; \
+	 exit $$status
+
+signoff-run: $(FLOW)/final.gds
+	$(SIGNOFF) -j $(THREADS) --out build/signoff/dcs_top
+
+own-checks: $(FLOW)/final.gds
+	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift \
+	  check-floorplan check-xreset check-rate-switch FLOOR_DB=$(FLOW)/final.odb
+
+# ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
 

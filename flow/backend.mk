@@ -8,12 +8,13 @@
 
 BACKEND_TCL := flow/backend.tcl
 
-.PHONY: backend scan_stitch cts global_route detail_route eco final gds backend-reports
+.PHONY: backend scan_stitch cts cts_hold global_route detail_route eco final gds backend-reports
 
 backend: $(FLOW)/final.gds
 
 scan_stitch:  $(FLOW)/scan_stitch.odb
 cts:          $(FLOW)/cts.odb
+cts_hold:     $(FLOW)/cts_hold.odb
 global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
 eco:          $(FLOW)/eco.odb
@@ -30,7 +31,16 @@ $(FLOW)/scan_stitch.stamp: $(FLOW)/detail_place.odb flow/scan_stitch.tcl $(KIT) 
 $(FLOW)/cts.stamp: $(FLOW)/scan_stitch.odb flow/cts.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
-$(FLOW)/global_route.stamp: $(FLOW)/cts.odb flow/global_route.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+$(FLOW)/cts_hold.stamp: $(FLOW)/cts.odb flow/cts_hold.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$(stamp)
+
+HOLD_PASSES := func_hi-fast scan_shift-slow scan_shift-fast
+
+$(FLOW)/cts_hold.odb: $(FLOW)/cts_hold.stamp
+	@mkdir -p $(FLOW)/logs
+	$(foreach pass,$(HOLD_PASSES),HOLD_PASS=$(pass) $(OPENROAD) -log $(FLOW)/logs/cts_hold_$(pass).log flow/cts_hold.tcl &&) true
+
+$(FLOW)/global_route.stamp: $(FLOW)/cts_hold.odb flow/global_route.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
 $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT) FORCE

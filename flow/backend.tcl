@@ -157,12 +157,8 @@ proc extract_routed {spef {corners {slow fast}}} {
 # Repair effort
 # ----------------------------------------------------------------------------
 
-# BACKEND_REPAIR=0 leaves out the timing repairs and loads the slow corner
-# alone, for a quick pass through the layout.
+# BACKEND_REPAIR=0 leaves out the timing repairs, for a quick pass through
+# the layout.
 proc repair_enabled {} {
   return [expr {![info exists ::env(BACKEND_REPAIR)] || $::env(BACKEND_REPAIR)}]
-}
-
-proc stage_corners {} {
-  return [expr {[repair_enabled] ? {slow fast} : {slow}}]
 }

@@ -7,7 +7,11 @@ source flow/kit.tcl
 source flow/backend.tcl
 
 read_db build/flow/scan_stitch.odb
-read_corner_liberty [stage_corners]
+
+# One corner a session: with both loaded, the generated core clock took
+# latencies of both, and repair chased misses that sign-off does not see.
+# Hold at FF is repaired in the stage cts_hold.
+read_corner_liberty slow
 read_sdc constraints/func_hi.sdc
 set_flow_routing
 set_flow_dont_use
@@ -19,20 +23,53 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before their flops. They leave their nets here and are hung on a leaf
-# of their stage gate's register tree once it is built.
-set sram_nets {}
+# Each SRAM gets a clone of its stage clock gate beside its clock pin, so
+# that the pin hangs on a gate that the tree reaches like any other sink.
+# Hung on a leaf of the shared gate's tree, the SRAMs arrived up to 160 ps
+# late (run 4). Built as sinks of that tree, they stretched it over both
+# macro columns and took the branch flops 230 ps late with them.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set sram_nets $inst [$pin getNet]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin  [$inst findITerm clk]
+  set net  [$pin getNet]
+  set gate {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate"
+  }
+
+  set clone [odb::dbInst_create $block $gate_master clkgate_sram_$sram_index]
+  foreach input {CLK ENA SE} {
+    [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+  }
+  set local [odb::dbNet_create $block clknet_sram_$sram_index]
+  $local setSigType CLOCK
+  $pin disconnect
+  [$clone findITerm GCLK] connect $local
+  $pin connect $local
+
+  set box  [$pin getBBox]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $clone setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $side * 3 * $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2}]
+  $clone setPlacementStatus PLACED
+  puts "cts: [$inst getName] on its own copy of [$gate getName]"
+  incr sram_index
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock muxes
@@ -40,11 +77,17 @@ foreach inst [$block getInsts] {
 
 # The wrappers' NAND2xp5 cells cannot drive the tree's root buffer: at SS the
 # core mux alone took 330 ps with 250 ps slews. All cells of both test muxes
-# are upsized alike, so that their rise and fall stay matched.
-set mux_master [[ord::get_db] findMaster NAND2x2_ASAP7_75t_SL]
+# and of the PLL select OR are upsized alike, so that their rise and fall
+# stay matched.
+set nand_master [[ord::get_db] findMaster NAND2x2_ASAP7_75t_SL]
+set inv_master  [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_control\.u_(core|reg)_mux\.u_(nand_a|nand_b|out)$} [$inst getName]]} {
-    $inst swapMaster $mux_master
+  set name [$inst getName]
+  if {[regexp {^u_clock_control\.u_(core|reg)_mux\.u_(nand_a|nand_b|out)$} $name] ||
+      $name eq "u_clock_control.u_or.u_out"} {
+    $inst swapMaster $nand_master
+  } elseif {[regexp {^u_clock_control\.u_or\.u_inv_(a|b)$} $name]} {
+    $inst swapMaster $inv_master
   }
 }
 detailed_placement
@@ -69,10 +112,15 @@ set root_buffer   BUFx16f_ASAP7_75t_SL
 set core_root [[[$block findInst u_clock_control.u_core_mux.u_out] findITerm Y] getNet]
 set reg_root  [[[$block findInst u_clock_control.u_reg_mux.u_out] findITerm Y] getNet]
 
+# Clusters of up to 30 sinks within 60 um brought the port registers from
+# 38 to 26 ps of the mean arrival, against the default 20 within 50 um, at
+# the same insertion.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $root_buffer \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -80,77 +128,12 @@ foreach inst $mux_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Nets below a gate's output through the tree's buffers, by depth
-proc tree_levels {root} {
-  set levels [list [list $root]]
-  while 1 {
-    set next {}
-    foreach net [lindex $levels end] {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    if {[llength $next] == 0} {
-      return $levels
-    }
-    lappend levels $next
-  }
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# nearest net one level above the leaves, so that it sits as deep in the tree
-# as the flops of its gate and its long wire is not on a leaf.
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set sram_index 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {inst net} $sram_nets {
-  set pin  [$inst findITerm clk]
-  set box  [$pin getBBox]
-  set px   [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py   [expr {([$box yMin] + [$box yMax]) / 2}]
-  set levels [tree_levels $net]
-  set candidates [lindex $levels [expr {max(0, [llength $levels] - 2)}]]
-  set best {}
-  set best_distance inf
-  foreach candidate $candidates {
-    lassign [driver_location $candidate] x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
-  set local  [odb::dbNet_create $block clknet_sram_$sram_index]
-  $local setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $local
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$px + $side * 3 * $dbu}] $py
-  $buffer setPlacementStatus PLACED
-  $pin connect $local
-  puts [format "cts: %s from %s, %.1f um away, level %d of %d" [$inst getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}] [expr {max(0, [llength $levels] - 2)}] [llength $levels]]
-  incr sram_index
-}
 global_connect
 
 # Every cell that the tree builder added must be one of the SLVT buffers
 set tree_cells 0
 foreach inst [$block getInsts] {
-  if {[string match clk* [$inst getName]]} {
+  if {[string match clk* [$inst getName]] && ![string match clkgate_sram_* [$inst getName]]} {
     incr tree_cells
     if {![string match BUFx*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
       error "clock tree cell [$inst getName] is a [[$inst getMaster] getName]"

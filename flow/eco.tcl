@@ -15,7 +15,8 @@ if {![repair_enabled]} {
   exit
 }
 
-read_corner_liberty
+# The slow corner alone (see cts.tcl): setup, slew and SS hold
+read_corner_liberty slow
 set ::clock_tree_built 1
 read_sdc constraints/func_hi.sdc
 set_propagated_clock [all_clocks]
@@ -29,7 +30,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 file mkdir build/flow/spef
-extract_routed build/flow/spef/eco_before.spef
+extract_routed build/flow/spef/eco_before.spef slow
 
 report_corner_slack "eco, before"
 
@@ -142,5 +143,5 @@ check_placement -verbose
 
 write_db build/flow/eco.odb
 
-extract_routed build/flow/spef/eco_after.spef
+extract_routed build/flow/spef/eco_after.spef slow
 report_corner_slack "eco, after"

@@ -6,8 +6,10 @@
 source flow/kit.tcl
 source flow/backend.tcl
 
-read_db build/flow/cts.odb
-read_corner_liberty [stage_corners]
+read_db build/flow/cts_hold.odb
+
+# The slow corner alone (see cts.tcl)
+read_corner_liberty slow
 set ::clock_tree_built 1
 read_sdc constraints/func_hi.sdc
 set_propagated_clock [all_clocks]
@@ -17,8 +19,26 @@ set_flow_dont_use
 file mkdir build/flow/reports
 
 # ----------------------------------------------------------------------------
+# Scan clock port buffer
+# ----------------------------------------------------------------------------
+
+# scan_clk is no clock in the functional modes, so neither buffer_ports nor
+# the tree builder puts a cell between the port and the core clock mux.
+insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_SL \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Run 4 put 80% of the wire on M2 and M3 (36% and 45% used, M4 to M7 under
+# 20%), and the detailed router spent two hours on M2 end-of-line misses.
+# Less of M2 and M3 is offered here so that longer nets climb. The placer
+# keeps the even setting of set_flow_routing.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
 
 pin_access
 global_route -congestion_iterations 50 \
