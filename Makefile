@@ -190,7 +190,7 @@ signoff-run: $(FLOW)/final.gds
 
 own-checks: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift \
-	  check-floorplan check-xreset check-rate-switch FLOOR_DB=$(FLOW)/final.odb
+	  check-floorplan check-xreset check-rate-switch
 
 # ----------------------------------------------------------------------------
 # Hand-off files
@@ -203,6 +203,12 @@ PIN_DB ?= $(FLOW)/detail_place.odb
 .PHONY: pin-order
 pin-order: $(PIN_DB)
 	PIN_DB=$< PIN_ORDER=doc/east_pin_order.txt $(OPENROAD) scripts/pin_order.tcl
+
+# Macro and strip coordinates and the queue strip density of the placement
+.PHONY: floorplan-report
+floorplan-report: $(FLOW)/detail_place.odb
+	FLOORPLAN_DB=$< $(OPENROAD) scripts/floorplan_report.tcl > $(FLOW)/reports/floorplan.rpt
+	@cat $(FLOW)/reports/floorplan.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
