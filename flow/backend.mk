@@ -8,7 +8,7 @@
 
 BACKEND_TCL := flow/backend.tcl
 
-.PHONY: backend scan_stitch cts cts_hold global_route detail_route eco final gds backend-reports
+.PHONY: backend scan_stitch cts cts_hold global_route detail_route eco eco_hold final gds backend-reports
 
 backend: $(FLOW)/final.gds
 
@@ -18,6 +18,7 @@ cts_hold:     $(FLOW)/cts_hold.odb
 global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
 eco:          $(FLOW)/eco.odb
+eco_hold:     $(FLOW)/eco_hold.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 
@@ -46,10 +47,13 @@ $(FLOW)/global_route.stamp: $(FLOW)/cts_hold.odb flow/global_route.tcl $(BACKEND
 $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT) FORCE
 	$(stamp)
 
-$(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+$(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/eco.odb flow/final.tcl $(KIT) FORCE
+$(FLOW)/eco_hold.stamp: $(FLOW)/eco.odb flow/eco_hold.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+	$(stamp)
+
+$(FLOW)/final.stamp: $(FLOW)/eco_hold.odb flow/final.tcl $(KIT) FORCE
 	$(stamp)
 
 $(FLOW)/final.def: $(FLOW)/final.odb

@@ -30,7 +30,13 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 file mkdir build/flow/spef
-extract_routed build/flow/spef/eco_before.spef slow
+# Extracted in a session of its own: extraction here dropped the router's
+# patches, and the detailed route after the edits then met 787,834
+# violations.
+set ::env(EXTRACT_DB)   build/flow/detail_route.odb
+set ::env(EXTRACT_SPEF) build/flow/spef/eco_before.spef
+exec openroad -no_init -no_splash -exit flow/extract.tcl > build/flow/logs/eco_extract.log 2>@1
+read_spef -corner slow build/flow/spef/eco_before.spef
 
 report_corner_slack "eco, before"
 
@@ -87,7 +93,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Synthesis feeds the 24 constant event bits from one tie cell through 26
+# buffers along the east edge, whose wire gave slews up to 589 ps that
+# repair leaves alone on a constant net. Each load gets a tie cell of its own
+# beside it.
+set dbu [$block getDbUnitsPerMicron]
+set tie_index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    foreach load [lrange $loads 1 end] {
+      set tie [odb::dbInst_create $block $master eco_tie_$tie_index]
+      set net [odb::dbNet_create $block eco_tie_net_$tie_index]
+      [$tie findITerm [[$iterm getMTerm] getName]] connect $net
+      $load disconnect
+      $load connect $net
+      lassign [[$load getInst] getLocation] x y
+      $tie setLocation [expr {$x + $dbu}] $y
+      $tie setPlacementStatus PLACED
+      incr tie_index
+    }
+  }
+}
+global_connect
+puts "eco: $tie_index tie cells added"
+
+# Case analysis holds the test ports in this mode, and repair leaves their
+# constant nets alone, although sign-off holds their slews to the limit in
+# every mode. run 5 left 26 such pins at global route, on the reset bypass
+# and on the enables of the SRAM clock gate copies. The ports are freed for
+# the electrical repair alone.
+set test_ports [get_ports {scan_mode scan_enable}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 foreach inst $placed {
@@ -118,10 +170,43 @@ dict for {name pins} $after {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc build/flow/reports/eco_drc.rpt \
-  -verbose 1
+# A pin that the edits leave without an access point stops the router
+# (DRT-1231), often on a net that no edit touched. The nets of that pin's
+# cell lose their wires and the route runs again, at most four times.
+proc route_with_retries {log drc} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 64 -output_drc $drc -verbose 1} message]} {
+      return
+    }
+    set stream [open $log]
+    set text   [read $stream]
+    close $stream
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $found] == 0} {
+      error "detailed_route stopped: $message"
+    }
+    set pin  [lindex $found end]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed_route stopped at $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route: attempt $attempt stopped at $pin, its cell's wires removed"
+  }
+  error "detailed_route stopped four times"
+}
+
+route_with_retries build/flow/logs/eco.log build/flow/reports/eco_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Fill
