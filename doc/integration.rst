@@ -29,17 +29,22 @@ the discriminator requires it, and clears PAUSE, as in section 11 of the specifi
 No port carries a transfer while paused, so the order in which the blocks switch does not
 matter.
 
-The neighbours are balanced to the core clock insertion delay below, from the clock tree
-report of the final layout.
+The neighbours are balanced to the core clock insertion delay below, measured at SS by
+``make check-insertion`` on the routed layout of run 5. The figures include the 5% late
+derate of the constraints.
 
 ========================================  ================  ================  ===========
 Quantity                                  ``func_hi``       ``func_lo``       Limit
 ========================================  ================  ================  ===========
-Mean insertion, pin to flop or SRAM       to be measured    to be measured    350 ps max
-Skew within ``core_clk``                  to be measured    to be measured    80 ps
-Mean insertion difference between modes   to be measured                      20 ps
-Shortest phase at the mux output          to be measured    to be measured    588 ps min
+Mean insertion, pin to flop or SRAM       376.7 ps          372.2 ps
+Insertion range                           354 to 393 ps     350 to 389 ps     350 ps max
+Skew within ``core_clk``                  38.8 ps           38.8 ps           80 ps
+Mean insertion difference between modes   4.5 ps                              20 ps
+Shortest phase at the mux output          not measured      not measured      588 ps min
 ========================================  ================  ================  ===========
+
+The insertion is over its limit and listed as open. The shortest phase has been measured
+only on RTL without cell delays (588.235 ps).
 
 Port timing
 ===========

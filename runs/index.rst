@@ -17,8 +17,20 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 3    467ca18  detail place   -14.1       -60.8      n/a      n/a       n/a    7,360       `Placement at six entries`_
 4    47ce51b  global route   -182.6      n/a        -47.9    0         n/a    7,725       `Scan stitching, clock trees and routing`_
 4    47ce51b  detail route   -178.2      -117,662   -63.3    0         8      7,725       `Scan stitching, clock trees and routing`_
+4    47ce51b  sign-off       -178.2      -117,662   -88.4    0         8      7,725       `Full sign-off of the first GDS`_
+5    4e4a064  detail place   -25.5       -254.1     n/a      n/a       n/a    7,217       `Fixed outline, repaired trees and route`_
+5    4e4a064  global route   +7.8        0.0        +6.0     0         n/a    7,544       `Fixed outline, repaired trees and route`_
+5    4e4a064  detail route   +10.3       0.0        -3.9     0         0      7,544       `Fixed outline, repaired trees and route`_
+5    4e4a064  sign-off       +10.3       0.0        -46.3    0         0      7,544       `Fixed outline, repaired trees and route`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
+
+Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
+at SS). Run 5's hold at global route is the FF figure of the hold pass, at
+detailed route the sign-off FF figure of ``func_hi``, and at sign-off the worst
+of every mode and corner, again ``scan_shift`` at SS.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
 .. _Scan stitching, clock trees and routing: 003_clock_tree_and_route.rst
+.. _Full sign-off of the first GDS: 004_run4_signoff.rst
+.. _Fixed outline, repaired trees and route: 005_run5_repaired.rst
