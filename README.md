@@ -11,9 +11,15 @@ reads status. It is built flat in ASAP7 at 850 MHz (`func_hi`) and 625 MHz
 (`func_lo`), with a scan mode (`scan_shift`) on the same layout: about 55,000
 cells and 12 fakeram SRAMs.
 
+![dcs_top routed, run 5](doc/images/dcs_top_routed.png)
+
+The first picture shows the signal wires of run 5 after detailed routing
+(M2 to M7, power hidden), with the 520 east pins on M6 along column B. The
+second shows the placement density of the same run.
+
 ![dcs_top placement density, run 5](doc/images/dcs_top_placed.png)
 
-The picture shows the placement density of run 5 (commit 4e4a064): history
+The placement of run 5 (commit 4e4a064) has the history
 SRAMs in the north-west corner, decode SRAMs back to back with branch column A,
 the queue strip between the two branch columns, and column B on the east edge.
 It is drawn by `scripts/layout_image.tcl`, and `make floorplan-report` gives the
