@@ -53,7 +53,10 @@ $(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl flow/extract.tcl $(BACK
 $(FLOW)/eco_hold.stamp: $(FLOW)/eco.odb flow/eco_hold.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
-$(FLOW)/final.stamp: $(FLOW)/eco_hold.odb flow/final.tcl $(KIT) FORCE
+# The ECO stages are left out of the chain to the GDS until they complete:
+# in run 5 the ECO's detailed route stopped at a pin without an access point
+# (DRT-1231). make eco and make eco_hold run them alone.
+$(FLOW)/final.stamp: $(FLOW)/detail_route.odb flow/final.tcl $(KIT) FORCE
 	$(stamp)
 
 $(FLOW)/final.def: $(FLOW)/final.odb

@@ -5,7 +5,7 @@
 
 source flow/kit.tcl
 
-read_db build/flow/eco_hold.odb
+read_db build/flow/detail_route.odb
 
 set block [ord::get_db_block]
 

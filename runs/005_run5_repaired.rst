@@ -117,9 +117,19 @@ free branches are padded with delay buffers.
 ECO stages
 ==========
 
-The ECO stage was run again with its own extraction session. Its first route
-stopped with DRT-1231 (a scan enable pin of a queue flop without an access
-point), and it now removes the wires of that pin's cell and routes again. The
-stage ``eco_hold`` repairs hold in ``scan_shift`` at SS with a 15 ps margin on
-the routed database. Neither had finished when this record was written, so
-the signed-off database above is the one before them.
+The ECO stage was run again with its own extraction session. It added 25 tie
+cells, 5 slew buffers and 1 hold buffer and left 37 nets to route, but its
+detailed route stopped twice with DRT-1231 (the scan enable pin of
+``g_channel[1].u_queue.window_extended[340]`` without an access point). The
+retry that removes the wires of such a pin's cell and routes again reads the
+pin from the session's log, which had not yet been written when the error
+was caught, so the second attempt stopped as well. The stage ``eco_hold``
+(hold in ``scan_shift`` at SS with a 15 ps margin on the routed database)
+depends on it and has not run.
+
+The chain to the GDS therefore takes the detailed route as it stands, which
+is the database signed off above, and ``make eco`` and ``make eco_hold`` run
+the two stages alone. Closing the hold and slew misses needs either a working
+ECO route or the repairs moved ahead of detailed routing: a hold pass in
+``scan_shift`` on global-route parasitics, and the tie split and test-port
+slew repair before routing.

@@ -70,8 +70,10 @@ corner, and routing, DRC, LVS, equivalence, clocks, power and IR drop pass.
 The core clock insertion misses the specification's 350 ps by up to 43 ps.
 
 The ECO stage (tie split, slew repair with the test ports free) and the stage
-`eco_hold` (hold in `scan_shift` on the routed database) were added for these
-misses and had not completed on run 5 when this status was written.
+`eco_hold` (hold in `scan_shift` on the routed database) were written for
+these misses. The ECO's detailed route stopped at a pin without an access
+point (DRT-1231), so both are left out of the chain to the GDS, and the
+signed-off database is the detailed route as it stands.
 
 **RTL freeze** is declared at commit de4de3d. From here an RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in
@@ -122,8 +124,9 @@ Each stage reruns when the content of its inputs changes.
 ## Open items
 
 - Hold at the intake flops behind `res_data`, in `scan_shift` and at FF in the
-  functional modes, and the slew misses on constant nets: the stages `eco`
-  and `eco_hold` are written for them and have not completed on run 5.
+  functional modes, and the slew misses on constant nets. The stages `eco`
+  and `eco_hold` are written for them, but the ECO route stops with DRT-1231,
+  and its retry cannot yet read the pin from the log in time.
 - Core clock insertion of 350 to 393 ps against 350 ps. About 138 ps lies
   ahead of the tree's root, and the gated branches are one clock gate and two
   buffer levels deeper than the free ones, which the tree pads with delay
