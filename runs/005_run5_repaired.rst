@@ -95,7 +95,8 @@ The other figures of the run were 75.2 mW at TT on the workload run (61.0 mW
 of it in the SRAMs), IR drop of 1.40% on VDD and 1.27% on VSS, 53,648 placed
 cells with 52.76% utilization, 440,541 um of wire, and a clock slew of at most
 54.3 ps at TT. A second full run of the same database with ``--record``
-wrote ``runs/signoff.csv``.
+(46 minutes) gave the same figures, wrote ``runs/signoff.csv``, and ended in
+SIGNOFF OPEN, with the hold and slew misses listed in ``signoff/pending``.
 
 The own checks on the same database gave the results below.
 

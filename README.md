@@ -60,12 +60,11 @@ de4de3d with the back end of commit 4e4a064; its sign-off figures come from
 
 ## Status
 
-The design is **not signed off**. The full `signoff run` of run 5's routed
-database ended in SIGNOFF FAIL on three groups: hold (input paths into the
-intake flops, up to -46.3 ps in `scan_shift` and -3.9 ps at FF in the
-functional modes), slew (52 to 67 pins over 320 ps on constant nets), and the
-run record, since only the second run was made with `--record`. Each miss
-stands in `signoff/pending` with its figure. Setup is met in every mode and
+The design is **not signed off**. The recorded full `signoff run` of run 5's
+routed database ended in SIGNOFF OPEN: 26 check groups passed, and hold
+(input paths into the intake flops, up to -46.3 ps in `scan_shift` and -3.9 ps
+at FF in the functional modes) and slew (52 to 67 pins over 320 ps on constant
+nets) failed. Each miss stands in `signoff/pending` with its figure. Setup is met in every mode and
 corner, and routing, DRC, LVS, equivalence, clocks, power and IR drop pass.
 The core clock insertion misses the specification's 350 ps by up to 43 ps.
 
