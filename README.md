@@ -64,8 +64,8 @@ The design is **not signed off**. The recorded full `signoff run` of run 5's
 routed database ended in SIGNOFF OPEN: 26 check groups passed, and hold
 (input paths into the intake flops, up to -46.3 ps in `scan_shift` and -3.9 ps
 at FF in the functional modes) and slew (52 to 67 pins over 320 ps on constant
-nets) failed. Each miss stands in `signoff/pending` with its figure. Setup is met in every mode and
-corner, and routing, DRC, LVS, equivalence, clocks, power and IR drop pass.
+nets) failed. Each miss stands in `signoff/pending` with its figure. Setup is
+met in every mode and corner, and routing, DRC, LVS, equivalence, clocks, power and IR drop pass.
 The core clock insertion misses the specification's 350 ps by up to 43 ps.
 
 The ECO stage (tie split, slew repair with the test ports free) and the stage
@@ -131,7 +131,7 @@ Each stage reruns when the content of its inputs changes.
   buffer levels deeper than the free ones, which the tree pads with delay
   buffers.
 - The rate switch has been checked on RTL only, without cell delays.
-- Mutant survivors that no port can show: `u_decode.lk_slot[14]` (the history
+- Mutant survivors of earlier draws that no port can show: `u_decode.lk_slot[14]` (the history
   slot kind past EX, where history and rule slots behave alike), and in the
   reset of `u_coprocessor.op_write`, which the next edge rewrites from
   stages that are themselves in reset for the specified four cycles.
