@@ -501,7 +501,8 @@ Clock tree
 The core clock mux sits at the north edge within 10 um of the clock pins, so only short
 wires above the mux differ between the modes. The tree is built for ``core_clk`` from the
 mux output with wires estimated on M5, so gated and free branches are balanced together.
-The SRAM clock pins join the register tree behind their stage gates, and the port
+Each SRAM clock pin is driven by its own copy of its stage's clock gate, placed beside
+the pin, so that the SRAMs are sinks of the register tree like the flops. The port
 registers are balanced to within 30 ps of the mean arrival. The select synchronizers hang
 on their own buffer at each clock pin, away from the path into the ICGs.
 
