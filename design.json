@@ -6,7 +6,7 @@
     "rtl/clock_control.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux2.sv",
-    "rtl/clock_or2.sv",
+    "rtl/clock_select.sv",
     "rtl/coproc_lane.sv",
     "rtl/coprocessor.sv",
     "rtl/dcs_top.sv",

@@ -75,23 +75,6 @@ detailed_placement
 # Clock muxes
 # ----------------------------------------------------------------------------
 
-# The wrappers' NAND2xp5 cells cannot drive the tree's root buffer: at SS the
-# core mux alone took 330 ps with 250 ps slews. All cells of both test muxes
-# and of the PLL select OR are upsized alike, so that their rise and fall
-# stay matched.
-set nand_master [[ord::get_db] findMaster NAND2x2_ASAP7_75t_SL]
-set inv_master  [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_clock_control\.u_(core|reg)_mux\.u_(nand_a|nand_b|out)$} $name] ||
-      $name eq "u_clock_control.u_or.u_out"} {
-    $inst swapMaster $nand_master
-  } elseif {[regexp {^u_clock_control\.u_or\.u_inv_(a|b)$} $name]} {
-    $inst swapMaster $inv_master
-  }
-}
-detailed_placement
-
 # The tree builder moves a root driver toward its sinks, which took the core
 # mux output 100 um away from its inputs. The muxes are held in place.
 set mux_cells {}
@@ -126,6 +109,36 @@ clock_tree_synthesis \
 
 foreach inst $mux_cells {
   $inst setPlacementStatus PLACED
+}
+
+# The tree builder gives each PLL port a tree of its own, which put two
+# BUFx16f (33 ps at SS) between the port and the PLL clock gate, whose only
+# load it is (run 5). The gates sit under the clock pins, so the ports drive
+# them directly; the select synchronizers keep their own buffers.
+set port_buffers {}
+foreach port {pll_a_clk pll_b_clk} {
+  set gate  [$block findInst u_clock_control.u_gate_[string index $port 4].u_icg]
+  set iterm [$gate findITerm CLK]
+  while 1 {
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    lappend port_buffers [$driver getName]
+    set iterm [$driver findITerm A]
+  }
+  if {[[$iterm getNet] getBTermCount] != 1} {
+    error "the clock path from $port to its clock gate holds other cells than tree buffers"
+  }
+}
+if {[llength $port_buffers] > 0} {
+  puts "cts: port buffers removed: $port_buffers"
+  remove_buffers {*}$port_buffers
 }
 
 global_connect

@@ -145,18 +145,23 @@ create_blockage -soft -region [list $pocket_left $column_a_foot $pocket_right $d
 # Clock cluster
 # ----------------------------------------------------------------------------
 
-# The PLL mux, test muxes and synchronizers sit at the north edge under the
-# clock pins, so only short wires lie ahead of the core clock mux.
+# The PLL clock gates, the core clock select, the register clock mux and the
+# synchronizers sit at the north edge under the clock pins, so only short
+# wires lie ahead of the root of the core tree. The cluster lies at the east
+# end of the center strip, against the keep-out of column A: the furthest
+# sinks, at the south ends of the queue strip and the west strip, are then
+# about 264 um of Manhattan wire away, against 280 um from the middle of the
+# center strip (run 5).
 set west_width    18.0
 set center_left   [expr {$core_left + $west_width}]
 set center_right  [expr {$decode_x - $keep_out}]
-set center_middle [expr {($center_left + $center_right) / 2}]
 set cluster_size  8.0
+set cluster_x     [expr {$center_right - $cluster_size / 2}]
 
 set cluster [odb::dbRegion_create $block clock_cluster]
 odb::dbBox_create $cluster \
-  [expr {round(($center_middle - $cluster_size / 2) * $dbu)}] [expr {round(($core_top - $cluster_size) * $dbu)}] \
-  [expr {round(($center_middle + $cluster_size / 2) * $dbu)}] [expr {round($core_top * $dbu)}]
+  [expr {round(($cluster_x - $cluster_size / 2) * $dbu)}] [expr {round(($core_top - $cluster_size) * $dbu)}] \
+  [expr {round(($cluster_x + $cluster_size / 2) * $dbu)}] [expr {round($core_top * $dbu)}]
 foreach inst [$block getInsts] {
   if {[string match u_clock_control.* [$inst getName]]} {
     $cluster addInst $inst
@@ -218,8 +223,9 @@ set_io_pin_constraint -region left:[expr {$west_top - 24}]-$west_top \
 set_io_pin_constraint -region bottom:$center_left-$center_right \
   -pin_names {host_req host_we host_addr[*] host_wdata[*] host_ack host_rdata[*] reg_rst_n}
 
-# North: clocks, rate select, core reset and scan ports over the clock cluster
-set_io_pin_constraint -region top:[expr {$center_middle - 12}]-[expr {$center_middle + 12}] \
+# North: clocks, rate select, core reset and scan ports over the clock
+# cluster, on the center strip's side of column A
+set_io_pin_constraint -region top:[expr {$cluster_x - 20}]-[expr {$cluster_x + 4}] \
   -pin_names {pll_a_clk pll_b_clk reg_clk scan_clk rate_sel core_rst_n scan_mode scan_enable scan_in[*] scan_out[*]}
 
 place_pins -hor_layers M4 -ver_layers M5

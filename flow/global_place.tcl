@@ -14,7 +14,7 @@ set_flow_dont_use
 # The clock path cells of the wrappers are kit cells chosen by hand, so
 # repair leaves them as they are. Later stages get them free again.
 set clock_path_cells [get_cells {u_clock_control.u_core_mux.* u_clock_control.u_reg_mux.*
-                                 u_clock_control.u_or.* u_clock_control.u_gate_*}]
+                                 u_clock_control.u_gate_*}]
 set_dont_touch $clock_path_cells
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,6 @@ module clock_control (
   logic request_b;
   logic gated_a;
   logic gated_b;
-  logic selected_clk;
 
   assign request_a = !rate_sel && !enable_b;
   assign request_b = rate_sel && !enable_a;
@@ -62,22 +61,23 @@ module clock_control (
     .gated_clk   (gated_b)
   );
 
-  clock_or2 u_or (
-    .clk_a   (gated_a),
-    .clk_b   (gated_b),
-    .clk_out (selected_clk)
+  // ==========================================================================
+  // Core clock selection and test clock mux
+  // ==========================================================================
+
+  // The OR of the gated PLL clocks and the core test mux are one cell, so
+  // the root of the core tree lies one cell after the PLL clock gates.
+  clock_select u_core_mux (
+    .gated_a   (gated_a),
+    .gated_b   (gated_b),
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (core_clk)
   );
 
   // ==========================================================================
-  // Test clock muxes
+  // Register clock test mux
   // ==========================================================================
-
-  clock_mux2 u_core_mux (
-    .clk_a   (selected_clk),
-    .clk_b   (scan_clk),
-    .select  (scan_mode),
-    .clk_out (core_clk)
-  );
 
   clock_mux2 u_reg_mux (
     .clk_a   (reg_clk),

@@ -3,6 +3,9 @@
 // Two-input clock multiplexer of kit cells
 // ============================================================================
 
+// One AND-OR cell selects the clock, so a single cell lies on each clock
+// path. The select inverter is off the clock path.
+
 module clock_mux2 (
   input  logic clk_a,
   input  logic clk_b,
@@ -11,32 +14,18 @@ module clock_mux2 (
 );
 
   logic select_n;
-  logic path_a_n;
-  logic path_b_n;
 
   INVx1_ASAP7_75t_SL u_select_inv (
     .A (select),
     .Y (select_n)
   );
 
-  // Input legs
-  NAND2xp5_ASAP7_75t_SL u_nand_a (
-    .A (clk_a),
-    .B (select_n),
-    .Y (path_a_n)
-  );
-
-  NAND2xp5_ASAP7_75t_SL u_nand_b (
-    .A (clk_b),
-    .B (select),
-    .Y (path_b_n)
-  );
-
-  // Output
-  NAND2xp5_ASAP7_75t_SL u_out (
-    .A (path_a_n),
-    .B (path_b_n),
-    .Y (clk_out)
+  AO22x2_ASAP7_75t_SL u_out (
+    .A1 (clk_a),
+    .A2 (select_n),
+    .B1 (clk_b),
+    .B2 (select),
+    .Y  (clk_out)
   );
 
 endmodule

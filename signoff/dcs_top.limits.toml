@@ -121,3 +121,10 @@ min    = 8.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 10
+
+# Outline fixed at RTL freeze: 53% utilization at 1.3 tall to 1 wide gives a
+# die of 150.40 x 194.32 um
+[[goal]]
+figure = "die_area_um2"
+min    = 29225
+max    = 29226

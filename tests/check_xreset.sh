@@ -47,6 +47,7 @@ iverilog -g2012 -gno-assertions -o "$out/xreset.vvp" -s xreset_tb \
   -l build/checks/cells/asap7sc7p5t_SEQ_SLVT_TT_220101.v \
   -l build/checks/cells/asap7sc7p5t_INVBUF_SLVT_TT_201020.v \
   -l build/checks/cells/asap7sc7p5t_SIMPLE_SLVT_TT_201020.v \
+  -l build/checks/cells/asap7sc7p5t_AO_SLVT_TT_201020.v \
   > "$out/build.log" 2>&1 || build_status=$?
 built=$(date +%s)
 
