@@ -8,7 +8,7 @@
 
 BACKEND_TCL := flow/backend.tcl
 
-.PHONY: backend scan_stitch cts cts_hold global_route detail_route eco eco_hold final gds backend-reports
+.PHONY: backend scan_stitch cts cts_hold global_route detail_route eco final gds backend-reports
 
 backend: $(FLOW)/final.gds
 
@@ -18,7 +18,6 @@ cts_hold:     $(FLOW)/cts_hold.odb
 global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
 eco:          $(FLOW)/eco.odb
-eco_hold:     $(FLOW)/eco_hold.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 
@@ -41,8 +40,41 @@ $(FLOW)/cts_hold.odb: $(FLOW)/cts_hold.stamp
 	@mkdir -p $(FLOW)/logs
 	$(foreach pass,$(HOLD_PASSES),HOLD_PASS=$(pass) $(OPENROAD) -log $(FLOW)/logs/cts_hold_$(pass).log flow/cts_hold.tcl &&) true
 
-$(FLOW)/global_route.stamp: $(FLOW)/cts_hold.odb flow/global_route.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
+$(FLOW)/global_route.stamp: $(FLOW)/cts_hold.odb flow/global_route.tcl flow/report_stage.tcl \
+                            $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
+
+# Each pass is timed in every mode and corner on its global route, so that
+# the table shows that no pass undoes another and that setup holds. The six
+# sessions of a pass run side by side on two threads each.
+ROUTE_PASSES  := route func_hi-fast func_lo-fast scan_shift-slow scan_shift-fast
+PASS_REPORTS  := $(FLOW)/reports/global_route_passes.txt
+PASS_SESSIONS := func_hi-slow func_hi-fast func_lo-slow func_lo-fast scan_shift-slow scan_shift-fast
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	@rm -f $(PASS_REPORTS)
+	@set -e; index=1; \
+	 for pass in $(ROUTE_PASSES); do \
+	   echo "global_route: pass $$pass"; \
+	   GLOBAL_ROUTE_PASS=$$pass $(OPENROAD) -log $(FLOW)/logs/global_route_$$pass.log \
+	     flow/global_route.tcl > /dev/null; \
+	   for session in $(PASS_SESSIONS); do \
+	     STAGE=global_route STAGE_DB=$(FLOW)/global_route_$$index.odb \
+	     MODE=$${session%-*} CORNER=$${session#*-} \
+	       openroad -no_init -no_splash -threads 2 -exit flow/report_stage.tcl \
+	       > $(FLOW)/reports/global_route_$$pass-$$session.rpt 2>&1 & \
+	   done; \
+	   wait; \
+	   for session in $(PASS_SESSIONS); do \
+	     grep -q '^summary' $(FLOW)/reports/global_route_$$pass-$$session.rpt || \
+	       { echo "global_route: no timing for pass $$pass in $$session" >&2; exit 1; }; \
+	     grep '^summary' $(FLOW)/reports/global_route_$$pass-$$session.rpt | sed "s/^summary global_route /$$pass /"; \
+	   done >> $(PASS_REPORTS); \
+	   index=$$((index + 1)); \
+	 done
+	GLOBAL_ROUTE_PASS=fill $(OPENROAD) -log $(FLOW)/logs/global_route_fill.log flow/global_route.tcl > /dev/null
+	@cat $(PASS_REPORTS)
 
 $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT) FORCE
 	$(stamp)
@@ -50,13 +82,14 @@ $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT
 $(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
-$(FLOW)/eco_hold.stamp: $(FLOW)/eco.odb flow/eco_hold.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
-	$(stamp)
+ECO_PASSES := func_hi-slow func_hi-fast func_lo-fast scan_shift-slow scan_shift-fast
 
-# The ECO stages are left out of the chain to the GDS until they complete:
-# in run 5 the ECO's detailed route stopped at a pin without an access point
-# (DRT-1231). make eco and make eco_hold run them alone.
-$(FLOW)/final.stamp: $(FLOW)/detail_route.odb flow/final.tcl $(KIT) FORCE
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	@mkdir -p $(FLOW)/logs
+	$(foreach pass,$(ECO_PASSES),ECO_PASS=$(pass) $(OPENROAD) -log $(FLOW)/logs/eco_$(pass).log flow/eco.tcl > /dev/null &&) true
+	@grep -h '^eco ' $(foreach pass,$(ECO_PASSES),$(FLOW)/logs/eco_$(pass).log)
+
+$(FLOW)/final.stamp: $(FLOW)/eco.odb flow/final.tcl $(KIT) FORCE
 	$(stamp)
 
 $(FLOW)/final.def: $(FLOW)/final.odb
@@ -96,7 +129,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 # Timing by stage, mode and corner
 # ----------------------------------------------------------------------------
 
-REPORT_STAGES  := cts detail_route final
+REPORT_STAGES  := cts detail_route eco final
 REPORT_MODES   := func_hi func_lo scan_shift
 REPORT_CORNERS := slow fast
 STAGE_REPORTS  := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(REPORT_MODES), \

@@ -40,6 +40,32 @@ proc read_corner_liberty {{corners {slow fast}}} {
 }
 
 # ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+# A clock gate whose test enable is held at 1 passes no rising edge in the
+# flow's timer, so in scan_shift every register behind a stage gate went
+# untimed, and hold repair never saw the intake flops that sign-off failed by
+# 46 ps (run 5). In scan_shift the flow holds the scan flops' enables at 1
+# instead of the port, which leaves the clock gates free.
+proc read_mode_sdc {mode} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {$mode eq "scan_shift"} {
+    set scan_enables {}
+    foreach pin [get_pins */SE] {
+      if {[string match SDF* [get_property [$pin instance] ref_name]]} {
+        lappend scan_enables $pin
+      }
+    }
+    unset_case_analysis [get_ports scan_enable]
+    set_case_analysis 1 $scan_enables
+    puts "scan_shift: [llength $scan_enables] scan flop enables held at 1, clock gates free"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing summary
 # ----------------------------------------------------------------------------
 
@@ -151,6 +177,97 @@ proc extract_routed {spef {corners {slow fast}}} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+}
+
+# ----------------------------------------------------------------------------
+# Routing adjustments
+# ----------------------------------------------------------------------------
+
+# Run 4 put 80% of the wire on M2 and M3 (36% and 45% used, M4 to M7 under
+# 20%), and the detailed router spent two hours on M2 end-of-line misses.
+# Less of M2 and M3 is offered to the global router so that longer nets
+# climb. The placer keeps the even setting of set_flow_routing.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.40
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Constant and test nets
+# ----------------------------------------------------------------------------
+
+# Synthesis feeds the constant event bits from one tie cell through the
+# output port buffers along the east edge, a net whose slew repair leaves
+# alone because it is constant (589 ps in run 5). Every load past the first
+# gets a tie cell of its own beside it. The new cells still need legalizing.
+proc split_tie_nets {prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      foreach load [lrange $loads 1 end] {
+        set tie [odb::dbInst_create $block $master ${prefix}_tie_$count]
+        set net [odb::dbNet_create $block ${prefix}_tie_net_$count]
+        [$tie findITerm [[$iterm getMTerm] getName]] connect $net
+        $load disconnect
+        $load connect $net
+        lassign [[$load getInst] getLocation] x y
+        $tie setLocation [expr {$x + $dbu}] $y
+        $tie setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  global_connect
+  puts "$prefix: $count tie cells added"
+  return $count
+}
+
+# Case analysis holds the test ports in every mode, so repair leaves their
+# nets alone, although sign-off holds their slews to the limit in every mode
+# (run 5: the reset bypass and the enables of the SRAM clock gate copies).
+# The ports are freed for the electrical repair alone and then held at the
+# loaded mode's value again.
+proc repair_test_nets {mode_value} {
+  set test_ports [get_ports {scan_mode scan_enable}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis $mode_value $test_ports
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Each flavour's rows carry their own implant, so every flavour's fill is
+# offered
+proc place_fill {} {
+  set fill_cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    if {[regexp {^asap7sc7p5t_28_(L|R|SL)_} [$lib getName] -> flavour]} {
+      foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+      }
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 }
 
 # ----------------------------------------------------------------------------

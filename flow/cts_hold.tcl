@@ -25,8 +25,7 @@ set_flow_routing
 set_flow_dont_use
 set_wire_rc -clock -layer M5
 
-set ::clock_tree_built 1
-source constraints/$mode.sdc
+read_mode_sdc $mode
 estimate_parasitics -placement
 report_corner_slack "cts_hold $pass, before repair"
 

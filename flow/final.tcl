@@ -5,7 +5,7 @@
 
 source flow/kit.tcl
 
-read_db build/flow/detail_route.odb
+read_db build/flow/eco.odb
 
 set block [ord::get_db_block]
 

@@ -3,90 +3,134 @@
 # Global routing, repair on its parasitics, and fill
 # ============================================================================
 
+# Run once for each pass in GLOBAL_ROUTE_PASS order (see backend.mk): the
+# route itself with setup and electrical repair at SS in func_hi, then hold
+# in each mode and corner, one a session, then fill.
+
 source flow/kit.tcl
 source flow/backend.tcl
 
-read_db build/flow/cts_hold.odb
+set passes {
+  route           {build/flow/cts_hold.odb        build/flow/global_route_1.odb}
+  func_hi-fast    {build/flow/global_route_1.odb  build/flow/global_route_2.odb}
+  func_lo-fast    {build/flow/global_route_2.odb  build/flow/global_route_3.odb}
+  scan_shift-slow {build/flow/global_route_3.odb  build/flow/global_route_4.odb}
+  scan_shift-fast {build/flow/global_route_4.odb  build/flow/global_route_5.odb}
+  fill            {build/flow/global_route_5.odb  build/flow/global_route.odb}
+}
+set pass $::env(GLOBAL_ROUTE_PASS)
+lassign [dict get $passes $pass] input output
 
-# The slow corner alone (see cts.tcl)
-read_corner_liberty slow
-set ::clock_tree_built 1
-read_sdc constraints/func_hi.sdc
-set_propagated_clock [all_clocks]
-set_flow_routing
-set_flow_dont_use
-
+read_db $input
 file mkdir build/flow/reports
 
-# ----------------------------------------------------------------------------
-# Scan clock port buffer
-# ----------------------------------------------------------------------------
-
-# scan_clk is no clock in the functional modes, so neither buffer_ports nor
-# the tree builder puts a cell between the port and the core clock mux.
-insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_SL \
-  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# Run 4 put 80% of the wire on M2 and M3 (36% and 45% used, M4 to M7 under
-# 20%), and the detailed router spent two hours on M2 end-of-line misses.
-# Less of M2 and M3 is offered here so that longer nets climb. The placer
-# keeps the even setting of set_flow_routing.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M7 0.15
-
-pin_access
-global_route -congestion_iterations 50 \
-  -congestion_report_file build/flow/reports/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_corner_slack "global route, before repair"
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-if {[repair_enabled]} {
-  repair_design
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
-
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 5 -max_passes 5 -skip_last_gasp
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_timing.rpt
-}
-
-estimate_parasitics -global_routing
-report_corner_slack "global route, after repair"
-report_clock_insertion "global route, SS" [port_register_pins]
-
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Fill
-# ----------------------------------------------------------------------------
+# ============================================================================
 
 # Fill goes in ahead of detailed routing, so the router sees the decap cells
-# Each flavour's rows carry their own implant, so every flavour's fill is
-# offered
-set fill_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  if {[regexp {^asap7sc7p5t_28_(L|R|SL)_} [$lib getName] -> flavour]} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-  }
+if {$pass eq "fill"} {
+  place_fill
+  write_db $output
+  exit
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
+# ============================================================================
+# Route and repair at SS in func_hi
+# ============================================================================
+
+if {$pass eq "route"} {
+  read_corner_liberty slow
+  read_mode_sdc func_hi
+  set_flow_routing
+  set_flow_dont_use
+
+  # --------------------------------------------------------------------------
+  # Scan clock port buffer
+  # --------------------------------------------------------------------------
+
+  # scan_clk is no clock in the functional modes, so neither buffer_ports nor
+  # the tree builder puts a cell between the port and the core clock select.
+  insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_SL \
+    -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+
+  # --------------------------------------------------------------------------
+  # Constant and test nets
+  # --------------------------------------------------------------------------
+
+  if {[repair_enabled]} {
+    split_tie_nets route
+    estimate_parasitics -placement
+    repair_test_nets 0
+  }
+  detailed_placement
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
+
+  set_route_adjustments
+  pin_access
+  global_route -congestion_iterations 50 \
+    -congestion_report_file build/flow/reports/congestion.rpt -verbose
+
+  estimate_parasitics -global_routing
+  report_corner_slack "global route, before repair"
+
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+
+  if {[repair_enabled]} {
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 5 -max_passes 5 -skip_last_gasp
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_timing.rpt
+  }
+
+  estimate_parasitics -global_routing
+  report_corner_slack "global route, after repair"
+  report_clock_insertion "global route, SS" [port_register_pins]
+  report_design_area
+  write_db $output
+  exit
+}
+
+# ============================================================================
+# Hold in one mode and corner
+# ============================================================================
+
+# Hold at FF in the functional modes and in scan_shift at both corners. The
+# margins cover the difference between the global route's parasitics and
+# extraction at the same paths (run 5: scan_shift missed by 46 ps after the
+# detailed route where the estimate at global route had left 5 ps).
+set margins {func_hi-fast 15 func_lo-fast 15 scan_shift-slow 30 scan_shift-fast 30}
+lassign [split $pass -] mode corner
+
+read_corner_liberty $corner
+read_mode_sdc $mode
+set_flow_routing
+set_flow_dont_use
+set_route_adjustments
+
+estimate_parasitics -global_routing
+report_corner_slack "global route $pass, before repair"
+
+if {[repair_enabled]} {
+  repair_timing -hold -hold_margin [dict get $margins $pass] -max_buffer_percent 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/flow/reports/congestion_$pass.rpt
+}
+
+estimate_parasitics -global_routing
+report_corner_slack "global route $pass, after repair"
 report_design_area
-write_db build/flow/global_route.odb
+write_db $output
