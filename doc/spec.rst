@@ -34,8 +34,8 @@ clock muxes and synchronizers are reached only through the wrappers of section 1
 Unit               Module (instance)                                     Contents
 =================  ====================================================  ===========================
 Clock and reset    ``clock_control`` (``u_clock_control``)               PLL select synchronizers,
-                                                                         clock gates, OR stage,
-                                                                         test muxes, reset
+                                                                         clock gates, core clock
+                                                                         select, test mux, reset
                                                                          synchronizers
 Host port          ``host_port`` (``u_host_port``)                       ``reg_clk`` side of the
                                                                          register port
@@ -357,10 +357,12 @@ its stage holds an access or a result. The wrappers map to kit cells as listed b
 Wrapper                           Implementation
 ================================  ==============================================================
 ``clock_gate``                    ``ICGx1_ASAP7_75t_SL`` (``u_icg``), test enable on
-                                  ``scan_enable``
-``clock_mux2``                    One INV and three NAND2 cells in SLVT, output cell ``u_out``
-``clock_or2``                     An INV on each input and a NAND2 in SLVT, output cell
-                                  ``u_out``
+                                  ``scan_enable`` at the stage gates and tied low at the PLL
+                                  gates
+``clock_select``                  ``AO222x2_ASAP7_75t_SL`` (``u_out``) and an INV on the
+                                  select, in SLVT
+``clock_mux2``                    ``AO22x2_ASAP7_75t_SL`` (``u_out``) and an INV on the select,
+                                  in SLVT
 ``sync_cell``, ``reset_sync``     Two behavioural flops, without reset
 ``sram_256x32``, ``sram_256x64``  ``fakeram7_256x32`` and ``fakeram_256x64`` (``u_ram``)
 ================================  ==============================================================
@@ -370,9 +372,10 @@ Clocks and modes
 
 The core clock is made in ``clock_control``. Each of ``pll_a_clk`` and ``pll_b_clk`` passes
 an ICG whose enable comes from a two-flop synchronizer on its own clock. The enables are
-cross-coupled, so a source is enabled only after the other is seen disabled, and the two
-gated clocks are combined by an OR of matched inverting cells. A test mux then selects
-``scan_clk`` when ``scan_mode`` is high. The ``reg_clk`` path has one test mux. The four
+cross-coupled, so a source is enabled only after the other is seen disabled. One AND-OR
+cell (``u_core_mux``) combines the two gated clocks and selects ``scan_clk`` instead when
+``scan_mode`` is high, so a single cell lies between the PLL clock gates and the root of the
+core tree. The ``reg_clk`` path has one AND-OR test mux. The four
 select flops have no reset. They settle once both PLLs run, with the unselected side at 0.
 The clocks defined by the constraints are listed below.
 
@@ -402,9 +405,10 @@ Mode            Core tree              Register tree          Use
 ==============  =====================  =====================  ================================
 
 The half period of ``pll_a`` is 588.24 ps, so the specification's floor of 588 ps for a
-phase at the mux output leaves 0.24 ps for duty loss in the mux cells. The matched
-inverting cells of the OR stage keep the loss small. The loss is measured on the netlist
-with SDF at SS and FF, and a phase under 588 ps is reported as a miss with its figure.
+phase at the mux output leaves 0.24 ps for duty loss in the clock gate and the select
+cell. Both PLL legs pass the same kind of input pair of that cell. The loss is measured on
+the netlist with SDF at SS and FF, and a phase under 588 ps is reported as a miss with its
+figure.
 
 Resets
 ======
@@ -498,25 +502,52 @@ edge.
 Clock tree
 ==========
 
-The core clock mux sits at the north edge within 10 um of the clock pins, so only short
-wires above the mux differ between the modes. The tree is built for ``core_clk`` from the
-mux output with wires estimated on M5, so gated and free branches are balanced together.
-Each SRAM clock pin is driven by its own copy of its stage's clock gate, placed beside
-the pin, so that the SRAMs are sinks of the register tree like the flops. The port
+The core clock select sits at the north edge within 10 um of the clock pins, at the east
+end of the center strip, so only short wires above it differ between the modes. The PLL
+ports drive their clock gates directly. The tree is built for ``core_clk`` from the
+select output with wires estimated on M5, so gated and free branches are balanced
+together. Each SRAM clock pin is driven by its own copy of its stage's clock gate, placed
+beside the pin, so that the SRAMs are sinks of the register tree like the flops. The port
 registers are balanced to within 30 ps of the mean arrival. The select synchronizers hang
-on their own buffer at each clock pin, away from the path into the ICGs.
+on their own buffers at each clock pin, away from the path into the clock gates.
 
-Every cell on the clock path (ICGs, OR stage, test muxes, tree buffers) is SLVT. In LVT
-the ICG, OR and test mux alone take 82 ps at SS, which with an LVT tree of about 300 ps
-gives 382 ps against the limit of 350 ps. These cells are few, so the SLVT share stays far
-below 35%. The budgets at SS are listed below.
+Every cell on the clock path (clock gates, select, test mux, tree buffers) is SLVT. These
+cells are few, so the SLVT share stays far below 35%.
+
+The insertion is budgeted at SS with the late derate of 5%, from the clock pin to the
+latest flop or SRAM clock pin, on extracted parasitics. The budget below splits the path
+of the latest sink into its parts. The run 5 column is measured on that run's routed
+database (``u_intake.in_data[31]``, 393.0 ps), where the select was an OR of two inverting
+stages followed by a two-level NAND mux, and the tree builder had put two buffers between
+each PLL port and its clock gate. The planned column follows from removing those port
+buffers (33 ps) and the two NAND levels and inverter of the OR (53 ps with the slow edge
+into the root wire), and aims at 340 ps for the latest sink so that the sign-off corners
+keep margin.
+
+===========================================  ===========  ===========
+Part of the latest sink's clock path         Run 5        Planned
+===========================================  ===========  ===========
+Pin and port buffers                         50 ps        12 ps
+PLL clock gate                               17 ps        17 ps
+OR stage and test mux                        72 ps        30 ps
+Wire from the select to the root buffer      17 ps        10 ps
+Trunk (root buffer and first level)          58 ps        60 ps
+Delay buffers that balance the branch        87 ps        75 ps
+Stage clock gate                             23 ps        23 ps
+Branch and leaf buffers with wires           67 ps        70 ps
+Total                                        393 ps       297 to 340 ps
+===========================================  ===========  ===========
+
+The gated branches are one clock gate and two buffer levels deeper than the free ones, and
+the tree builder pads the shallower branches with delay buffers to balance them. The
+deepest branch, the coprocessor's stage gate with 1,361 flops, carries no pad, so the
+insertion follows from the levels ahead of it. The limits and their margins are listed
+below.
 
 =======================================  ===========  ======  ==========
 Quantity                                 Planned      Limit   Margin
 =======================================  ===========  ======  ==========
-Insertion, pin to mux output             70 ps
-Insertion, mux output to flop or SRAM    260 ps
-Insertion, pin to flop or SRAM           330 ps       350 ps  20 ps
+Insertion, pin to flop or SRAM           340 ps       350 ps  10 ps
 Skew within ``core_clk``                 60 ps        80 ps   20 ps
 Mean insertion difference between modes  under 10 ps  20 ps   over 10 ps
 =======================================  ===========  ======  ==========

@@ -156,30 +156,30 @@ reason = "read data held while ack_lvl is high and captured when the synchronize
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 9.452, 6.360], ["M9", 9.452, 11.760],  # bump 12 8
-  ["M9", 9.452, 54.960], ["M9", 9.452, 60.360], ["M9", 9.452, 65.760],  # bump 12 58
-  ["M9", 9.452, 103.560], ["M9", 9.452, 108.960], ["M9", 9.452, 114.360],  # bump 12 108
-  ["M9", 9.452, 152.160], ["M9", 9.452, 157.560], ["M9", 9.452, 162.960],  # bump 12 158
-  ["M9", 63.452, 6.360], ["M9", 63.452, 11.760],  # bump 62 8
-  ["M9", 63.452, 54.960], ["M9", 63.452, 60.360], ["M9", 63.452, 65.760],  # bump 62 58
-  ["M9", 63.452, 103.560], ["M9", 63.452, 108.960], ["M9", 63.452, 114.360],  # bump 62 108
-  ["M9", 63.452, 152.160], ["M9", 63.452, 157.560], ["M9", 63.452, 162.960],  # bump 62 158
-  ["M9", 106.652, 6.360], ["M9", 106.652, 11.760], ["M9", 117.452, 6.360], ["M9", 117.452, 11.760],  # bump 112 8
-  ["M9", 106.652, 54.960], ["M9", 106.652, 60.360], ["M9", 106.652, 65.760], ["M9", 117.452, 54.960], ["M9", 117.452, 60.360], ["M9", 117.452, 65.760],  # bump 112 58
-  ["M9", 106.652, 103.560], ["M9", 106.652, 108.960], ["M9", 106.652, 114.360], ["M9", 117.452, 103.560], ["M9", 117.452, 108.960], ["M9", 117.452, 114.360],  # bump 112 108
-  ["M9", 106.652, 152.160], ["M9", 106.652, 157.560], ["M9", 106.652, 162.960], ["M9", 117.452, 152.160], ["M9", 117.452, 157.560], ["M9", 117.452, 162.960],  # bump 112 158
+  ["M9", 9.452, 6.360], ["M9", 9.452, 11.760], ["M9", 9.452, 17.160], ["M9", 20.252, 6.360], ["M9", 20.252, 11.760], ["M9", 20.252, 17.160],  # bump 13 10
+  ["M9", 9.452, 54.960], ["M9", 9.452, 60.360], ["M9", 9.452, 65.760], ["M9", 20.252, 54.960], ["M9", 20.252, 60.360], ["M9", 20.252, 65.760],  # bump 13 60
+  ["M9", 9.452, 103.560], ["M9", 9.452, 108.960], ["M9", 9.452, 114.360], ["M9", 20.252, 103.560], ["M9", 20.252, 108.960], ["M9", 20.252, 114.360],  # bump 13 110
+  ["M9", 9.452, 152.160], ["M9", 9.452, 157.560], ["M9", 9.452, 162.960], ["M9", 20.252, 152.160], ["M9", 20.252, 157.560], ["M9", 20.252, 162.960],  # bump 13 160
+  ["M9", 63.452, 6.360], ["M9", 63.452, 11.760], ["M9", 63.452, 17.160],  # bump 63 10
+  ["M9", 63.452, 54.960], ["M9", 63.452, 60.360], ["M9", 63.452, 65.760],  # bump 63 60
+  ["M9", 63.452, 103.560], ["M9", 63.452, 108.960], ["M9", 63.452, 114.360],  # bump 63 110
+  ["M9", 63.452, 152.160], ["M9", 63.452, 157.560], ["M9", 63.452, 162.960],  # bump 63 160
+  ["M9", 106.652, 6.360], ["M9", 106.652, 11.760], ["M9", 106.652, 17.160], ["M9", 117.452, 6.360], ["M9", 117.452, 11.760], ["M9", 117.452, 17.160],  # bump 113 10
+  ["M9", 106.652, 54.960], ["M9", 106.652, 60.360], ["M9", 106.652, 65.760], ["M9", 117.452, 54.960], ["M9", 117.452, 60.360], ["M9", 117.452, 65.760],  # bump 113 60
+  ["M9", 106.652, 103.560], ["M9", 106.652, 108.960], ["M9", 106.652, 114.360], ["M9", 117.452, 103.560], ["M9", 117.452, 108.960], ["M9", 117.452, 114.360],  # bump 113 110
+  ["M9", 106.652, 152.160], ["M9", 106.652, 157.560], ["M9", 106.652, 162.960], ["M9", 117.452, 152.160], ["M9", 117.452, 157.560], ["M9", 117.452, 162.960],  # bump 113 160
 ]
 sources.VSS = [
-  ["M9", 36.452, 25.260], ["M9", 36.452, 30.660], ["M9", 36.452, 36.060],  # bump 37 33
-  ["M9", 36.452, 79.260], ["M9", 36.452, 84.660], ["M9", 36.452, 90.060],  # bump 37 83
-  ["M9", 36.452, 127.860], ["M9", 36.452, 133.260], ["M9", 36.452, 138.660],  # bump 37 133
-  ["M9", 36.452, 176.460], ["M9", 36.452, 181.860], ["M9", 36.452, 187.260],  # bump 37 183
-  ["M9", 79.652, 25.260], ["M9", 79.652, 30.660], ["M9", 79.652, 36.060], ["M9", 90.452, 25.260], ["M9", 90.452, 30.660], ["M9", 90.452, 36.060],  # bump 87 33
-  ["M9", 79.652, 79.260], ["M9", 79.652, 84.660], ["M9", 79.652, 90.060], ["M9", 90.452, 79.260], ["M9", 90.452, 84.660], ["M9", 90.452, 90.060],  # bump 87 83
-  ["M9", 79.652, 127.860], ["M9", 79.652, 133.260], ["M9", 79.652, 138.660], ["M9", 90.452, 127.860], ["M9", 90.452, 133.260], ["M9", 90.452, 138.660],  # bump 87 133
-  ["M9", 79.652, 176.460], ["M9", 79.652, 181.860], ["M9", 79.652, 187.260], ["M9", 90.452, 176.460], ["M9", 90.452, 181.860], ["M9", 90.452, 187.260],  # bump 87 183
-  ["M9", 133.652, 25.260], ["M9", 133.652, 30.660], ["M9", 133.652, 36.060], ["M9", 144.452, 25.260], ["M9", 144.452, 30.660], ["M9", 144.452, 36.060],  # bump 137 33
-  ["M9", 133.652, 79.260], ["M9", 133.652, 84.660], ["M9", 133.652, 90.060], ["M9", 144.452, 79.260], ["M9", 144.452, 84.660], ["M9", 144.452, 90.060],  # bump 137 83
-  ["M9", 133.652, 127.860], ["M9", 133.652, 133.260], ["M9", 133.652, 138.660], ["M9", 144.452, 127.860], ["M9", 144.452, 133.260], ["M9", 144.452, 138.660],  # bump 137 133
-  ["M9", 133.652, 176.460], ["M9", 133.652, 181.860], ["M9", 133.652, 187.260], ["M9", 144.452, 176.460], ["M9", 144.452, 181.860], ["M9", 144.452, 187.260],  # bump 137 183
+  ["M9", 36.452, 30.660], ["M9", 36.452, 36.060], ["M9", 36.452, 41.460],  # bump 38 35
+  ["M9", 36.452, 79.260], ["M9", 36.452, 84.660], ["M9", 36.452, 90.060],  # bump 38 85
+  ["M9", 36.452, 127.860], ["M9", 36.452, 133.260], ["M9", 36.452, 138.660],  # bump 38 135
+  ["M9", 36.452, 181.860], ["M9", 36.452, 187.260],  # bump 38 185
+  ["M9", 90.452, 30.660], ["M9", 90.452, 36.060], ["M9", 90.452, 41.460],  # bump 88 35
+  ["M9", 90.452, 79.260], ["M9", 90.452, 84.660], ["M9", 90.452, 90.060],  # bump 88 85
+  ["M9", 90.452, 127.860], ["M9", 90.452, 133.260], ["M9", 90.452, 138.660],  # bump 88 135
+  ["M9", 90.452, 181.860], ["M9", 90.452, 187.260],  # bump 88 185
+  ["M9", 133.652, 30.660], ["M9", 133.652, 36.060], ["M9", 133.652, 41.460], ["M9", 144.452, 30.660], ["M9", 144.452, 36.060], ["M9", 144.452, 41.460],  # bump 138 35
+  ["M9", 133.652, 79.260], ["M9", 133.652, 84.660], ["M9", 133.652, 90.060], ["M9", 144.452, 79.260], ["M9", 144.452, 84.660], ["M9", 144.452, 90.060],  # bump 138 85
+  ["M9", 133.652, 127.860], ["M9", 133.652, 133.260], ["M9", 133.652, 138.660], ["M9", 144.452, 127.860], ["M9", 144.452, 133.260], ["M9", 144.452, 138.660],  # bump 138 135
+  ["M9", 133.652, 181.860], ["M9", 133.652, 187.260], ["M9", 144.452, 181.860], ["M9", 144.452, 187.260],  # bump 138 185
 ]
