@@ -143,6 +143,21 @@ if {[llength $port_buffers] > 0} {
 
 global_connect
 
+# ----------------------------------------------------------------------------
+# Root buffer
+# ----------------------------------------------------------------------------
+
+# The select cell drove the two trunk buffers of the tree, 18 fF of wire
+# and pins, in 61 ps with a 108 ps edge at SS (run 6 before this buffer). A
+# BUFx16f beside it now drives them.
+set select    [$block findInst u_clock_control.u_core_mux.u_out]
+set root_net  [[$select findITerm Y] getNet]
+lassign [$select getLocation] select_x select_y
+insert_buffer -net [$root_net getName] -buffer_cell $root_buffer \
+  -buffer_name core_clk_root_buffer -net_name core_clk_root \
+  -location [list [expr {$select_x / double($dbu) + 1.0}] [expr {$select_y / double($dbu)}]]
+puts "cts: root buffer core_clk_root_buffer after [$select getName]"
+
 # Every cell that the tree builder added must be one of the SLVT buffers
 set tree_cells 0
 foreach inst [$block getInsts] {
