@@ -82,7 +82,7 @@ $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT
 $(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
-ECO_PASSES := func_hi-slow func_hi-fast func_lo-fast scan_shift-slow scan_shift-fast
+ECO_PASSES := func_hi-slow func_hi-fast func_lo-fast scan_shift-slow scan_shift-fast route
 
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	@mkdir -p $(FLOW)/logs

@@ -3,10 +3,13 @@
 # Repair on the routed database, one mode and corner a pass
 # ============================================================================
 
-# Run once for each pass in ECO_PASS order (see backend.mk). A pass extracts
-# the routed database, times its mode and corner, and leaves the database
-# as it is when nothing misses. Otherwise it repairs, routes the changed
-# nets again and fills.
+# Run once for each pass in ECO_PASS order (see backend.mk). An edit pass
+# extracts the database, times its mode and corner, and leaves the database
+# as it is when nothing misses. Otherwise it repairs, legalizes the new
+# cells and removes the wires of the nets to route again. The route pass
+# then routes them all in one detailed route and fills. Nets that an earlier
+# pass left without wires have no parasitics in a later one, which makes
+# their paths faster, so hold is judged on the safe side there.
 
 source flow/kit.tcl
 source flow/backend.tcl
@@ -16,13 +19,45 @@ set passes {
   func_hi-fast    {build/flow/eco_1.odb         build/flow/eco_2.odb}
   func_lo-fast    {build/flow/eco_2.odb         build/flow/eco_3.odb}
   scan_shift-slow {build/flow/eco_3.odb         build/flow/eco_4.odb}
-  scan_shift-fast {build/flow/eco_4.odb         build/flow/eco.odb}
+  scan_shift-fast {build/flow/eco_4.odb         build/flow/eco_5.odb}
+  route           {build/flow/eco_5.odb         build/flow/eco.odb}
 }
 set pass $::env(ECO_PASS)
 lassign [dict get $passes $pass] input output
-lassign [split $pass -] mode corner
 
 read_db $input
+set block [ord::get_db_block]
+
+# ============================================================================
+# Route
+# ============================================================================
+
+if {$pass eq "route"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 &&
+        [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "eco route: $unrouted nets without wires"
+  if {$unrouted == 0} {
+    file copy -force $input $output
+    exit
+  }
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -droute_end_iter 64 -output_drc build/flow/reports/eco_drc.rpt -verbose 1
+  place_fill
+  write_db $output
+  exit
+}
+
+# ============================================================================
+# Edit pass
+# ============================================================================
+
+lassign [split $pass -] mode corner
 
 if {![repair_enabled]} {
   puts "eco $pass: repair is off, database taken as it is"
@@ -34,8 +69,6 @@ read_corner_liberty $corner
 read_mode_sdc $mode
 set_flow_routing
 set_flow_dont_use
-
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -201,15 +234,5 @@ foreach name [dict keys $to_route] {
 puts [format "eco %s: %d cells new or changed, %d neighbours, %d nets changed, %d nets to route again" \
   $pass [llength $changed] [dict size $neighbours] $touched [dict size $to_route]]
 
-# ----------------------------------------------------------------------------
-# Route and fill
-# ----------------------------------------------------------------------------
-
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -output_drc build/flow/reports/eco_${pass}_drc.rpt -verbose 1
-place_fill
-
 write_db $output
-
-extract_routed build/flow/spef/eco_${pass}_after.spef [list $corner]
-report_corner_slack "eco $pass, after"
