@@ -81,8 +81,11 @@ if {$pass eq "route"} {
   # Repair
   # --------------------------------------------------------------------------
 
+  # The test nets are repaired again on the global route's parasitics: run 6
+  # left 35 scan enable pins over the slew limit after a repair on placement
+  # parasitics alone.
   if {[repair_enabled]} {
-    repair_design
+    repair_test_nets 0
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
