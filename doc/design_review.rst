@@ -64,3 +64,18 @@ listed below.
    "C1", "The skid buffer is removed. A result offered in the cycle in which the hold rises would reach a held IN stage and be lost.", "serious", "``res_ready`` is registered from the same next state as ``hold_q``, so it is low in every held cycle.", "``test=window`` and ``test=workload``, which compare ``res_ready`` with the model every cycle"
    "C2", "A hold interrupts an SRAM read. A macro clocked with its enable low during the hold makes its output unknown, and a re-issued slot write would repeat.", "serious", "The SRAMs of held stages sit behind the stage clock gates, so the read data stays at the macro output and nothing is re-issued.", "``test=window`` on RTL, and the gate-level runs of ``signoff``"
    "C3", "With synchronized assertion a reset needs a running clock, and a core reset of 4 core cycles is shorter than one reg_clk period, so the host port can miss it.", "minor", "Each reset must be held at least 4 cycles of its own clock while that clock runs, and the core reset also at least 4 cycles of reg_clk.", "``test=reset_core`` with the shortest resets"
+   "C4", "The OR of the gated PLL clocks and the core test mux become one AO222 cell. A scan leg left open in a functional mode, or a PLL leg left open in scan mode, would pass a second clock into the core tree.", "serious", "Each PLL leg is gated by the inverted ``scan_mode`` and the scan leg by ``scan_mode``, so exactly one leg can pass. The PLL legs stay mutually exclusive through the cross-coupled synchronizers.", "``make check-rate-switch`` on RTL, ``test=rate`` with ``scan_mode`` raised while the PLLs run (kills the mutants that tie a leg open), equivalence and gate-level runs of ``signoff``"
+
+Findings of the implementation
+==============================
+
+Faults found while implementing and closing the design are listed below with their fix.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "I1", "The block is paused with a window full and the pipeline held. Dispatch is stopped, so the hold never releases, a host slot access waits for ever, and the register port carries no further access, not even the write that clears PAUSE. Only a core reset ends it.", "serious", "None in the RTL, which is frozen. Software starts a slot access while paused only after STATUS reads HOLD at 0 (interface document, requests that meet).", "Found by reading the RTL against the specification. No test drives it"
+   "I2", "In ``scan_shift`` the flow held ``scan_enable`` by case analysis, so the stage clock gates passed no clock in the flow's timer, and hold repair never saw the registers behind them. Sign-off timed them and failed the intake flops by 46 ps (run 5).", "serious", "The flow holds the scan flops' enables at 1 instead of the port, which leaves the clock gates free.", "Hold passes of run 6 in ``scan_shift`` at global route, and sign-off of run 6"
+   "I3", "The ECO removed every fill and decap cell before its edits, and its detailed route stopped at a scan enable pin without an access point (DRT-1231) on a net that no edit had touched, twice in run 5.", "serious", "Fill is removed only within 3 um and one row of a new or resized cell and put back before routing, and the nets of the cells beside each new cell are routed again.", "ECO run of run 6 (``runs/``)"
+   "I4", "The core clock took 138 ps from the PLL pin to the root of the tree (two port buffers, ICG, OR stage and two-level test mux), and its insertion missed 350 ps by 43 ps (run 5).", "serious", "PLL ports drive their gates directly, one AO222 cell selects the clock, and a BUFx16f beside it drives the trunk.", "``make check-insertion`` on run 6"

@@ -6,8 +6,8 @@
 # Run once for each pass in ECO_PASS order (see backend.mk). An edit pass
 # extracts the database, times its mode and corner, and leaves the database
 # as it is when nothing misses. Otherwise it repairs, legalizes the new
-# cells and removes the wires of the nets to route again. The route pass
-# then routes them all in one detailed route and fills. Nets that an earlier
+# cells, fills again and removes the wires of the nets to route again. The
+# route pass then routes them all in one detailed route. Nets that an earlier
 # pass left without wires have no parasitics in a later one, which makes
 # their paths faster, so hold is judged on the safe side there.
 
@@ -48,7 +48,6 @@ if {$pass eq "route"} {
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -droute_end_iter 64 -output_drc build/flow/reports/eco_drc.rpt -verbose 1
-  place_fill
   write_db $output
   exit
 }
@@ -141,18 +140,12 @@ proc cell_signatures {} {
   return $signatures
 }
 
-remove_fillers
+proc is_fill {inst} {
+  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
 set nets_before  [net_signatures]
 set cells_before [cell_signatures]
-
-# Cells that are already placed stay where they are; only new and resized
-# cells are legalized
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
 
 global_route -start_incremental
 
@@ -163,8 +156,47 @@ if {$repair_setup} {
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
-foreach inst $placed {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+# ----------------------------------------------------------------------------
+# Room for the new cells
+# ----------------------------------------------------------------------------
+
+# Fill and decap cells are taken out only within 3 um and one row of a new
+# or resized cell, and put back after legalizing. The routed database was
+# routed around its fill: with every fill cell removed (run 5), the router
+# found no access point for a scan enable pin beside removed decaps, on a
+# net that no edit had touched (DRT-1231).
+set dbu    [$block getDbUnitsPerMicron]
+set reach  [expr {3 * $dbu}]
+set edited {}
+dict for {name signature} [cell_signatures] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
+    lappend edited [$block findInst $name]
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach cell $edited {
+    set area [$cell getBBox]
+    if {[$box xMax] >= [$area xMin] - $reach && [$box xMin] <= [$area xMax] + $reach &&
+        [$box yMax] >= [$area yMin] - $row_height && [$box yMin] <= [$area yMax] + $row_height} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco $pass: [llength $edited] cells new or resized, $cleared fill cells taken out around them"
+
+# Cells that are already placed, fill included, stay where they are; only
+# new and resized cells are legalized
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited $inst] < 0} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -174,19 +206,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+place_fill
 
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# Every net whose pins changed loses its wires. So does every net of a cell
-# that abuts a new or changed cell in its row: the new neighbour changes the
-# access to that cell's pins, and in run 5 the router then stopped at such a
-# pin with no access point (DRT-1231) on a net that no edit had touched.
+# Every net whose pins changed loses its wires, and so does every net of a
+# cell within half a micron of a new or changed cell in its row, whose pin
+# access the new neighbour changes.
 set changed {}
 dict for {name signature} [cell_signatures] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
-    lappend changed [$block findInst $name]
+    set inst [$block findInst $name]
+    if {![is_fill $inst]} {
+      lappend changed $inst
+    }
   }
 }
 
@@ -198,7 +233,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set reach     [expr {[$block getDbUnitsPerMicron] / 2}]
+set reach      [expr {$dbu / 2}]
 set neighbours {}
 foreach inst $changed {
   set box [$inst getBBox]
