@@ -9,10 +9,9 @@
 # pattern is centred on the core. A bump feeds its rail at every crossing of
 # an M9 and an M8 strap of that rail under its 16 um pad.
 
-read_db $::env(BUMP_DB)
+source scripts/database.tcl
 
-set block [ord::get_db_block]
-set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+read_database $::env(BUMP_DB) "bump_sources:"
 
 set bump_pitch 50.0
 set pad_size   16.0

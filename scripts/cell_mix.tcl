@@ -6,18 +6,10 @@
 # openroad -exit scripts/cell_mix.tcl, with CELL_MIX_DB naming the database
 # (default build/flow/final.odb).
 
-set database build/flow/final.odb
-if {[info exists ::env(CELL_MIX_DB)]} {
-  set database $::env(CELL_MIX_DB)
-}
-if {![file exists $database]} {
-  puts "CHECK FAIL no database $database"
-  exit 1
-}
-read_db $database
+source scripts/database.tcl
 
-set block [ord::get_db_block]
-set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set database [from_environment CELL_MIX_DB build/flow/final.odb]
+read_database $database "CHECK FAIL"
 
 set slvt_limit         35.0
 set utilization_target 53.0
@@ -42,7 +34,7 @@ set skipped    0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type   [$master getType]
-  set area   [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set area   [master_area $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {$type eq "CORE_WELLTAP"} {

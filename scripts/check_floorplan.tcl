@@ -4,11 +4,10 @@
 # ============================================================================
 
 source flow/kit.tcl
+source scripts/database.tcl
 
-read_db $::env(CHECK_DB)
+read_database $::env(CHECK_DB) "check_floorplan:"
 
-set block    [ord::get_db_block]
-set dbu      [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
 proc check {condition message} {
@@ -21,16 +20,7 @@ proc check {condition message} {
   }
 }
 
-proc um {value} {
-  global dbu
-  return [expr {$value / $dbu}]
-}
-
-set core        [$block getCoreArea]
-set core_left   [um [$core xMin]]
-set core_bottom [um [$core yMin]]
-set core_right  [um [$core xMax]]
-set core_top    [um [$core yMax]]
+lassign [core_edges] core_left core_bottom core_right core_top
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
@@ -47,8 +37,7 @@ set utilization_band   1.5
 
 set area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + [master_area [$inst getMaster]]}]
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
 check [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
@@ -63,11 +52,8 @@ check [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
 # the north row and both columns row by row at the same height, with a gap
 # of 30 M4 tracks between the rows.
 set stack_gap 1.44
-set macros {}
-set row_bottom {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lappend macros $inst
+set macros [block_macros]
+foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
   set left [um [$box xMin]]

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Clock insertion, cell mix and scan shift checks
+# Clock, cell mix and scan checks, layout picture
 # ============================================================================
 
 # The checks read the finished layout unless told otherwise, for example
@@ -79,3 +79,17 @@ check-scan-shift-bad:
 	$(call require_failure,scan_chain_swap,$(BAD_CASES)/scan_chain_swap.tcl,\
 	  SCAN_NETLIST=$(BAD_OUT)/scan_chain_swap.v SCAN_CHAINS=$(SCAN_CHAINS) \
 	  SCAN_OUT=$(BAD_OUT)/scan_chain_swap scripts/scan_shift.sh)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# doc/images/dcs_top_layout.png is generated: make layout-picture draws the
+# macros and placed cells of LAYOUT_DB with scripts/layout_image.tcl.
+LAYOUT_DB  ?= $(FINAL_DB)
+LAYOUT_PNG ?= doc/images/dcs_top_layout.png
+
+.PHONY: layout-picture
+layout-picture:
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(LAYOUT_DB) IMAGE_PNG=$(LAYOUT_PNG) IMAGE_VIEW=cells \
+	  $(CHECK_OPENROAD) scripts/layout_image.tcl

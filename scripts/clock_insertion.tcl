@@ -11,15 +11,11 @@
 
 source flow/kit.tcl
 
-set script      [info script]
-set database    build/flow/final.odb
-set report_dir  build/flow/reports
-if {[info exists ::env(INSERTION_DB)]} {
-  set database $::env(INSERTION_DB)
-}
-if {[info exists ::env(INSERTION_REPORTS)]} {
-  set report_dir $::env(INSERTION_REPORTS)
-}
+source scripts/database.tcl
+
+set script     [info script]
+set database   [from_environment INSERTION_DB build/flow/final.odb]
+set report_dir [from_environment INSERTION_REPORTS build/flow/reports]
 
 set insertion_limit  350.0
 set skew_limit       80.0

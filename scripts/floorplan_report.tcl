@@ -7,30 +7,13 @@
 # placed database (default build/flow/detail_place.odb). Strips are bounded
 # by the macro columns and their 2 um keep-outs.
 
-set database build/flow/detail_place.odb
-if {[info exists ::env(FLOORPLAN_DB)]} {
-  set database $::env(FLOORPLAN_DB)
-}
-if {![file exists $database]} {
-  puts "FLOORPLAN FAIL no database $database"
-  exit 1
-}
-read_db $database
+source scripts/database.tcl
 
-set block [ord::get_db_block]
-set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set database [from_environment FLOORPLAN_DB build/flow/detail_place.odb]
+read_database $database "FLOORPLAN FAIL"
+
 set keep_out 2.0
-
-proc um {value} {
-  global dbu
-  return [expr {$value / $dbu}]
-}
-
-set core        [$block getCoreArea]
-set core_left   [um [$core xMin]]
-set core_bottom [um [$core yMin]]
-set core_right  [um [$core xMax]]
-set core_top    [um [$core yMax]]
+lassign [core_edges] core_left core_bottom core_right core_top
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -46,10 +29,8 @@ set column_b_left  {}
 set decode_left    {}
 set history_right  {}
 set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [list [$inst getName] $inst]
-  }
+foreach inst [block_macros] {
+  lappend macros [list [$inst getName] $inst]
 }
 foreach entry [lsort -dictionary -index 0 $macros] {
   lassign $entry name inst
@@ -96,13 +77,13 @@ set cell_area 0.0
 set queue_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+  if {[$master isBlock] || [is_fill_cell $master]} {
     continue
   }
   set box [$inst getBBox]
   set x   [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   if {$x >= $queue_left && $x < $queue_right} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
     incr queue_cells
   }
 }

@@ -6,18 +6,10 @@
 # openroad -exit scripts/outline.tcl, with OUTLINE_DB naming the database
 # (default build/flow/final.odb). Filler and decap cells are not counted.
 
-set database build/flow/final.odb
-if {[info exists ::env(OUTLINE_DB)]} {
-  set database $::env(OUTLINE_DB)
-}
-if {![file exists $database]} {
-  puts "OUTLINE FAIL no database $database"
-  exit 1
-}
-read_db $database
+source scripts/database.tcl
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set database [from_environment OUTLINE_DB build/flow/final.odb]
+read_database $database "OUTLINE FAIL"
 
 set target_utilization 0.53
 set aspect             1.3
@@ -34,14 +26,13 @@ set cells      0
 set taps       0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set name   [$master getName]
-  set area   [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set area   [master_area $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[string match TAPCELL* $name]} {
+  } elseif {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
     incr taps
-  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+  } elseif {[is_fill_cell $master]} {
     continue
   } else {
     set cell_area [expr {$cell_area + $area}]

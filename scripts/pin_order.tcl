@@ -6,10 +6,10 @@
 # Usage: PIN_DB=<odb> PIN_ORDER=<txt> openroad -no_splash -exit scripts/pin_order.tcl
 # Lists the east-edge pins from north to south with their layer and centre.
 
-read_db $::env(PIN_DB)
+source scripts/database.tcl
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+read_database $::env(PIN_DB) "pin_order:"
+
 set die_right [[$block getDieArea] xMax]
 
 # ----------------------------------------------------------------------------

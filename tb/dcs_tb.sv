@@ -1003,7 +1003,7 @@ module dcs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // rate: rate switch under full load
+  // rate: rate switch under full load, scan_mode with scan_clk at rest
   // --------------------------------------------------------------------------
   task automatic switch_rate(bit to_b);
     stream_mode = 1;
@@ -1025,10 +1025,40 @@ module dcs_tb;
     core_wait(300);
   endtask
 
+  // In scan_mode with scan_clk at rest no output may move, while the PLLs and
+  // reg_clk run, results stream and a host read waits for its acknowledge.
+  // scan_mode changes only while the selected PLL and reg_clk are low, so
+  // neither tree sees a partial pulse.
+  task automatic scan_rest();
+    logic [553:0] held;
+    hwait();
+    hr(32'h6);
+    wait (hstate == 1);
+    repeat (2) @(negedge reg_clk);
+    core_wait(1);
+    #0.1;
+    model_run = 0;
+    scan_mode = 1;
+    held = {res_ready, evt_valid, evt_data, host_ack, host_rdata};
+    repeat (300) begin
+      #1;
+      if ({res_ready, evt_valid, evt_data, host_ack, host_rdata} !== held)
+        bench_fail("an output moved in scan_mode with scan_clk at rest");
+    end
+    @(negedge reg_clk);
+    core_wait(1);
+    #0.1;
+    scan_mode = 0;
+    model_run = 1;
+    hwait();
+  endtask
+
   task automatic t_rate();
     setup_standard(1, 1);
     switch_rate(1);
+    scan_rest();
     switch_rate(0);
+    scan_rest();
     stream_mode = 0;
     drain(100);
     read_misses();
