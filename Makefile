@@ -165,6 +165,7 @@ clean-flow:
 # ============================================================================
 
 include flow/backend.mk
+include flow/handoff.mk
 include tests/checks.mk
 include scripts/checks.mk
 
