@@ -180,14 +180,21 @@ SIGNOFF := signoff run signoff/dcs_top.toml
 # when the command fails, and the target fails if either does.
 .PHONY: signoff signoff-run own-checks
 
+# The own checks run beside the sign-off command, whose jobs take 12 of the
+# 15 cores.
+SIGNOFF_JOBS := 12
+
 signoff: $(FLOW)/final.gds
-	@status=0; \
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
+	 status=0; \
 	 $(MAKE) --no-print-directory signoff-run || status=1; \
-	 $(MAKE) --no-print-directory -k own-checks || status=1; \
+	 wait $$checks || status=1; \
+	 cat build/signoff/own_checks.log; \
 	 exit $$status
 
 signoff-run: $(FLOW)/final.gds
-	$(SIGNOFF) -j $(THREADS) --out build/signoff/dcs_top
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/dcs_top
 
 own-checks: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift \

@@ -79,6 +79,14 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 $(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb flow/detail_route.tcl $(KIT) FORCE
 	$(stamp)
 
+# Detailed routing runs alone, so it takes 14 of the 15 cores
+ROUTE_THREADS := 14
+
+$(FLOW)/detail_route.odb: $(FLOW)/detail_route.stamp
+	@mkdir -p $(FLOW)/logs
+	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) \
+	  -log $(FLOW)/logs/detail_route.log flow/detail_route.tcl
+
 $(FLOW)/eco.stamp: $(FLOW)/detail_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(KIT) $(SDC) FORCE
 	$(stamp)
 
@@ -86,7 +94,10 @@ ECO_PASSES := func_hi-slow func_hi-fast func_lo-fast scan_shift-slow scan_shift-
 
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	@mkdir -p $(FLOW)/logs
-	$(foreach pass,$(ECO_PASSES),ECO_PASS=$(pass) $(OPENROAD) -log $(FLOW)/logs/eco_$(pass).log flow/eco.tcl > /dev/null &&) true
+	rm -f $(FLOW)/spef/eco_*.spef
+	$(foreach pass,$(ECO_PASSES),ECO_PASS=$(pass) \
+	  $(if $(filter route,$(pass)),$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)),$(OPENROAD)) \
+	  -log $(FLOW)/logs/eco_$(pass).log flow/eco.tcl > /dev/null &&) true
 	@grep -h '^eco ' $(foreach pass,$(ECO_PASSES),$(FLOW)/logs/eco_$(pass).log)
 
 $(FLOW)/final.stamp: $(FLOW)/eco.odb flow/final.tcl $(KIT) FORCE

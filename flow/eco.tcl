@@ -76,11 +76,17 @@ set_flow_dont_use
 # Extracted in a session of its own: extraction in this session dropped the
 # router's patches, and the detailed route after the edits then met 787,834
 # violations.
+# A pass that changed nothing hands on the same database, whose SPEF the
+# next pass reads again.
 file mkdir build/flow/spef
-set spef build/flow/spef/eco_$pass.spef
-set ::env(EXTRACT_DB)   $input
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -exit flow/extract.tcl > build/flow/logs/eco_extract_$pass.log 2>@1
+set digest [lindex [exec sha256sum $input] 0]
+set spef   build/flow/spef/eco_[string range $digest 0 15].spef
+if {![file exists $spef]} {
+  set ::env(EXTRACT_DB)   $input
+  set ::env(EXTRACT_SPEF) $spef.new
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > build/flow/logs/eco_extract_$pass.log 2>@1
+  file rename -force $spef.new $spef
+}
 read_spef -corner $corner $spef
 
 report_corner_slack "eco $pass, before"

@@ -112,9 +112,11 @@ if {$pass eq "route"} {
 
 # Hold at FF in the functional modes and in scan_shift at both corners. The
 # margins cover the difference between the global route's parasitics and
-# extraction at the same paths (run 5: scan_shift missed by 46 ps after the
-# detailed route where the estimate at global route had left 5 ps).
-set margins {func_hi-fast 15 func_lo-fast 15 scan_shift-slow 30 scan_shift-fast 30}
+# extraction. In scan_shift at FF the shift paths between neighbouring scan
+# flops are many and short: a margin of 30 ps there met 8,718 endpoints and
+# stopped at the buffer limit (RSZ-0060, run 6), so that pass keeps 10 ps
+# and the ECO finishes on extracted parasitics.
+set margins {func_hi-fast 15 func_lo-fast 15 scan_shift-slow 30 scan_shift-fast 10}
 lassign [split $pass -] mode corner
 
 read_corner_liberty $corner

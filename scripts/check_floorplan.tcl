@@ -226,18 +226,35 @@ check [expr {[llength $high_wires] == 0}] "no signal wire on M8 or M9 [lrange $h
 set pll_nets    [list [[$block findBTerm pll_a_clk] getNet] [[$block findBTerm pll_b_clk] getNet]]
 set scan_enable [[$block findBTerm scan_enable] getNet]
 
+# The answer of each net on a walk is kept, so each net of the scan enable
+# tree is walked once and not once for every flop below it, which took two
+# minutes.
+set enable_reach [dict create]
+
 proc driven_from {net source} {
+  global enable_reach
+  set walked {}
+  set reached 1
   while {$net ne $source} {
+    if {[dict exists $enable_reach $net]} {
+      set reached [dict get $enable_reach $net]
+      break
+    }
+    lappend walked $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
+      set reached 0
+      break
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  foreach net $walked {
+    dict set enable_reach $net $reached
+  }
+  return $reached
 }
 
 set scan_flops  0

@@ -17,8 +17,12 @@ if ! ls "$kit"/*RVT*.v > /dev/null 2>&1; then
   exit 1
 fi
 
+# The checks run side by side under make -j and share the copies, so each
+# copy is written aside and renamed into place: a check that is reading a
+# model never sees it cut short by another check's copy.
 mkdir -p "$target"
 for model in "$kit"/*RVT*.v; do
   name=$(basename "$model" | sed 's/RVT/SLVT/')
-  sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_SL/g' "$model" > "$target/$name"
+  sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_SL/g' "$model" > "$target/$name.$$"
+  mv -f "$target/$name.$$" "$target/$name"
 done
