@@ -4,77 +4,123 @@ dcs_top integration notes
 
 .. sectnum::
 
+Outline and pins
+================
+
+``dcs_top`` is placed as one hard block. Its die is 150.40 um wide and 194.32 um tall
+(29,225.7 um2). The outline is fixed at the specification's 53% utilization and 1.3 to 1
+aspect ratio, with the core about 2 um inside each die edge. Signals are routed on M2 to
+M7 and the supply on M8 and M9 over the whole block, so no chip wiring may cross it.
+
+Data flows from the readout discriminator on the west edge to the pulse generator on the
+east edge. The pins are grouped by edge as listed below. The windows are those that
+``flow/floorplan.tcl`` sets on the fixed outline, measured from the lower left corner of
+the die.
+
+=====  =====  =========================================================  ====================
+Edge   Layer  Ports                                                      Window (um)
+=====  =====  =========================================================  ====================
+West   M4     ``res_valid``, ``res_data[63:0]``, ``res_ready`` (66)      y = 79.8 to 103.8
+East   M6     ``evt_valid[7:0]``, ``evt_data[511:0]`` (520)              y = 19.9 to 192.2
+South  M5     ``host_req``, ``host_we``, ``host_addr[31:0]``,            x = 20.1 to 59.6
+              ``host_wdata[31:0]``, ``host_ack``, ``host_rdata[31:0]``,
+              ``reg_rst_n`` (100)
+North  M5     ``pll_a_clk``, ``pll_b_clk``, ``reg_clk``, ``scan_clk``,   x = 35.6 to 59.6
+              ``rate_sel``, ``core_rst_n``, ``scan_mode``,
+              ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]`` (24)
+=====  =====  =========================================================  ====================
+
+The west pins lie at mid-height below the history SRAMs, the east pins across the branch
+SRAM column on the east edge (section 4), the south pins under the register port logic of
+the center strip, and the north pins over the clock cluster at the east end of the center
+strip. The ports and registers are specified in the interface document (interface.rst).
+
 Clocks
 ======
 
-The block makes its core clock from both PLL clocks and does not export it. The clock
-pins are on the north edge and are listed below.
+The block makes its core clock from both PLL clocks and does not export it. Each PLL pin
+drives its own clock gate (``u_gate_a``, ``u_gate_b``, ``ICGx1``) directly, and a
+two-flop select synchronizer on the same PLL clock, hung on a buffer of its own, drives
+the gate's enable. The enables are cross-coupled, so a gate opens only after the other
+gate's enable has been seen low. The two gated clocks and ``scan_clk`` meet in one
+``AO222x2`` cell (``u_clock_control.u_core_mux.u_out``), which passes the gated PLL clocks
+while ``scan_mode`` is 0 and ``scan_clk`` while it is 1. Its output is the root of the
+core tree and the source of the generated clock ``core_clk`` in the constraints.
+``reg_clk`` passes one ``AO22x2`` cell (``u_clock_control.u_reg_mux.u_out``), which
+selects ``scan_clk`` in ``scan_mode``. All of these cells sit in an 8 um square at the
+north edge (x = 51.6 to 59.6 um), at the east end of the center strip under the clock
+pins. The clock pins are listed below.
 
-=============  ==========  ==================================================================
-Pin            Frequency   Use
-=============  ==========  ==================================================================
-``pll_a_clk``  850 MHz     Core clock in ``func_hi`` (``rate_sel`` = 0)
-``pll_b_clk``  625 MHz     Core clock in ``func_lo`` (``rate_sel`` = 1)
-``reg_clk``    100 MHz     Register port, asynchronous to both PLLs
-``scan_clk``   100 MHz     Both trees when ``scan_mode`` is 1
-=============  ==========  ==================================================================
+=============  =========  ==========  ===========================================================
+Pin            Frequency  Period      Use
+=============  =========  ==========  ===========================================================
+``pll_a_clk``  850 MHz    1176.47 ps  Core clock in ``func_hi`` (``rate_sel`` = 0)
+``pll_b_clk``  625 MHz    1600 ps     Core clock in ``func_lo`` (``rate_sel`` = 1)
+``reg_clk``    100 MHz    10 ns       Register port, asynchronous to both PLLs
+``scan_clk``   100 MHz    10 ns       Both trees when ``scan_mode`` is 1
+=============  =========  ==========  ===========================================================
 
-Both PLL clocks must run whenever the block is in use, because the glitch-free selection
-hands over from one to the other, and the core clock starts within 6 cycles of the slower
-one after both run. ``rate_sel`` is asynchronous and may change only while the block is
-paused. The neighbours select their own PLL clock, so the host pauses all four schedulers
-(CONTROL.PAUSE, then STATUS.PAUSED in each), changes ``rate_sel`` and the neighbours'
-selects, waits at least 8 cycles of the slower clock, reloads TIME where the time base of
-the discriminator requires it, and clears PAUSE, as in section 11 of the specification.
-No port carries a transfer while paused, so the order in which the blocks switch does not
-matter.
+The two PLL clocks are asynchronous to each other, and both must run whenever the block
+is in use. The select flops have no reset, and the core clock is valid once both PLL
+clocks have run for 8 cycles of the slower one.
 
-The neighbours are balanced to the core clock insertion delay below, measured at SS by
-``make check-insertion`` on the routed layout of run 5. The figures include the 5% late
-derate of the constraints.
+The port budgets of section 3 count from the mean clock arrival at the block's registers,
+so each neighbour balances the clock of its own port registers to that arrival. It is
+measured from the clock pin (for the core clock, the pin of the mode's PLL), midway
+between early and late arrival, over every flop of the tree with the SRAMs left out. The
+figures of run 5 are given in section 10. Run 5 was built with the earlier clock path, in
+which two port buffers (33 ps at SS) preceded each PLL clock gate and an OR stage of
+inverting cells was followed by a separate test mux, so the arrival of the current path
+will be lower. The neighbours take the arrival from the run that is handed off.
 
-========================================  ================  ================  ===========
-Quantity                                  ``func_hi``       ``func_lo``       Limit
-========================================  ================  ================  ===========
-Mean insertion, pin to flop or SRAM       376.7 ps          372.2 ps
-Insertion range                           354 to 393 ps     350 to 389 ps     350 ps max
-Skew within ``core_clk``                  38.8 ps           38.8 ps           80 ps
-Mean insertion difference between modes   4.5 ps                              20 ps
-Shortest phase at the mux output          not measured      not measured      588 ps min
-========================================  ================  ================  ===========
+Port budgets
+============
 
-The insertion is over its limit and listed as open. The shortest phase has been measured
-only on RTL without cell delays (588.235 ps).
+The external delays that the constraints give each port are listed below. An input delay
+is the time after the clock edge at which the neighbour's data reaches the pin, at the
+latest (max) and the earliest (min). An output delay is the time the neighbour may take
+from the pin to its own register with setup (max), and its hold requirement at the pin
+(min). The PLL figures are those of ``func_hi`` and ``func_lo``, in that order.
 
-Port timing
-===========
+==============  ===============================================  ============  =================================
+Modes           Ports                                            Clock         Delay, max / min
+==============  ===============================================  ============  =================================
+functional      ``res_valid``, ``res_data[63:0]``                ``core_clk``  Input, 530 or 720 ps / 30 ps
+functional      ``res_ready``, ``evt_valid[7:0]``,               ``core_clk``  Output, 470 or 640 ps / 0
+                ``evt_data[511:0]``
+functional      ``scan_in[7:0]``                                 ``core_clk``  Input, 470.6 or 640.0 ps / 0
+functional      ``scan_out[7:0]``                                ``core_clk``  Output, 470.6 or 640.0 ps / 0
+functional      ``host_req``, ``host_we``, ``host_addr[31:0]``,  ``reg_clk``   Input, 5.0 ns / 0
+                ``host_wdata[31:0]``
+functional      ``host_ack``, ``host_rdata[31:0]``               ``reg_clk``   Output, 5.0 ns / 0
+functional      ``core_rst_n``, ``reg_rst_n``                    none          Asynchronous, at most one core
+                                                                               period to the reset synchronizers
+all             ``rate_sel``                                     none          Asynchronous, at most 1176.47 ps
+                                                                               to the select synchronizers
+all             ``scan_mode``, ``scan_enable``                   none          Static, 0 in the functional modes
+                                                                               and 1 in ``scan_shift``
+``scan_shift``  ``scan_in``, ``core_rst_n``, ``reg_rst_n``,      ``scan_clk``  Input, 4.0 ns / 0
+                ``res_valid``, ``res_data``, ``host_req``,
+                ``host_we``, ``host_addr``, ``host_wdata``
+``scan_shift``  ``scan_out``, ``res_ready``, ``evt_valid``,      ``scan_clk``  Output, 4.0 ns / 0
+                ``evt_data``, ``host_ack``, ``host_rdata``
+==============  ===============================================  ============  =================================
 
-The external delays allowed at each edge are listed below. They count from the mean clock
-arrival, and the port registers are balanced to within 30 ps of that mean.
-
-=====  ===========================================  =========================================
-Edge   Ports                                        Budget for the neighbour
-=====  ===========================================  =========================================
-West   ``res_valid``, ``res_data[63:0]``            Input 530 ps (``func_hi``) or 720 ps
-                                                    (``func_lo``) max, 30 ps min
-West   ``res_ready``                                Output 470 ps or 640 ps
-East   ``evt_valid[7:0]``, ``evt_data[511:0]``      Output 470 ps or 640 ps
-South  ``host_*``                                   5.0 ns input and output on ``reg_clk``
-North  ``scan_enable``, ``scan_in``, ``scan_out``   4.0 ns on ``scan_clk`` in ``scan_shift``
-North  ``rate_sel``, ``core_rst_n``, ``scan_mode``  Asynchronous or static
-South  ``reg_rst_n``                                Asynchronous
-=====  ===========================================  =========================================
-
-A result on the west pins gives its event on the east pins 9 cycles later when the event is
-due at once. The east port has no ready, and each pulse generator channel must take one
-event per cycle.
+The functional budgets are 45% of the period for the west inputs and 40% for the outputs
+and the scan ports. Each delay is set against a reference register nearest the mean
+arrival (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``, which the constraints source),
+and every port register lies within 30 ps of that mean. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The east port has no ready, so each
+pulse generator channel must take one event in every cycle. In the functional modes
+``scan_out[k]`` is driven by the last flop of chain k and toggles with it, so it must be
+left open or ignored outside test.
 
 East pin order
 ==============
 
-The 520 east pins are placed on M6 from north to south in the pulse generator's channel
-order. Channel 0 is at the north end, and each channel is placed as its valid bit followed
-by its data bits 0 to 63, as listed below.
+The 520 east pins are placed on M6 at the east die edge, across the branch SRAM column,
+one channel after another from the north end. Each channel takes its valid bit followed
+by its data bits 0 to 63, in the pulse generator's channel order, as listed below.
 
 =========  ============================================================
 Channel c  Pins from north to south
@@ -85,70 +131,217 @@ c          ``evt_valid[c]``, ``evt_data[64c]`` to ``evt_data[64c+63]``
 7          ``evt_valid[7]``, ``evt_data[448]`` to ``evt_data[511]``
 =========  ============================================================
 
+The pins are spread evenly over the M6 tracks that no M6 power strap covers, about one
+pin every 0.32 um. Each pin is 0.2 um long and 0.032 um wide. Bits 63 to 61 of every
+channel are constant 0.
+
+``doc/east_pin_order.txt`` lists every east pin from north to south with its layer and y
+position. It is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
+database named by ``PIN_DB`` and must be written again from the database that is handed
+off. The committed file was written from the placement of run 3. Its order is that of
+run 5, but its positions differ from run 5's by up to 2.4 um.
+
+Rate switch
+===========
+
+The neighbours select their own PLL clock, so the core clock source is changed only
+while every port is idle. The host runs the sequence below, and the neighbours' clock
+selects change in step 2.
+
+1. Set CONTROL.PAUSE and wait until STATUS.PAUSED reads 1. From then ``res_ready`` and
+   every ``evt_valid`` bit stay low, and the time counter stands.
+2. Change ``rate_sel`` and the neighbours' clock selects, in any order.
+3. Wait at least 8 cycles of the slower PLL clock (12.8 ns).
+4. Load TIME if the time base of the neighbours requires it.
+5. Clear CONTROL.PAUSE.
+
+Both PLL clocks must run from step 2 to the end of step 3. The select synchronizers stop
+the old source within 3 of its cycles and start the new one within 3 of its own, so the
+core clock stops for at most 6 cycles of the slower clock. It must restart without a phase
+under 588 ps at the select output, which has been checked on the RTL only (section 10).
+No port carries a transfer while the block is paused, so the order in which the blocks
+switch does not matter. A register access waits while the core clock stops and is not
+lost. When TIME is loaded, entries whose time falls within the pause issue after it with
+the late flag and are counted as misses.
+
+The sequence uses direct registers only. A slot access made while the block is paused
+follows the rule of section 8 of the interface document.
+
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent. The block
-synchronizes both edges of each, so the rules below apply:
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent. Each
+passes a two-flop synchronizer on its own domain's clock in assertion and in release, so
+a domain and its outputs enter and leave reset at the third edge of that clock. The rules
+for each domain are listed below.
 
-* The clock of a domain must run while its reset is asserted, because a domain enters
-  reset only at an edge of its own clock.
-* Each reset must be held for at least 4 cycles of its domain's clock, and ``core_rst_n``
-  also for at least 4 cycles of ``reg_clk`` (40 ns) so that the register port sees it.
-* The 4 cycles of the core clock count from the time both PLL clocks have run for 8
-  cycles of the slower one, because the core clock starts only then.
+==============  ==================  ==============================  ===============================
+Reset           Domain clock        Minimum assertion               Seen at the ports
+==============  ==================  ==============================  ===============================
+``core_rst_n``  Core clock (both    4 core clock cycles, and 4      ``res_ready`` and ``evt_valid``
+                PLL clocks          ``reg_clk`` cycles (40 ns) so   low, ``evt_data`` zero,
+                running)            that the register port sees it  ``host_ack`` held low
+``reg_rst_n``   ``reg_clk``         4 ``reg_clk`` cycles (40 ns)    ``host_ack`` low,
+                                                                    ``host_rdata`` zero
+==============  ==================  ==============================  ===============================
 
-A reset of one domain alone leaves the other running, as given in section 7 of the
-interface document. A register access that the core had carried out just before a core
-reset, but had not yet acknowledged, is carried out again after release. Every write
-repeats without effect except a TIME load, which then sets the counter to the written
-value after the release instead of leaving it at 0. Software that loads TIME near a core
-reset must read TIME back after the reset, or load it again.
+The clock of a domain must run while its reset is asserted, because the domain enters
+reset only at an edge of its own clock. At power-up both resets are held until the clocks
+run, and the 4 cycles of the core clock count from the time both PLL clocks have run for
+8 cycles of the slower one. The resets may be released in either order. A reset of one
+domain alone leaves the other running, as given in section 7 of the interface document.
+
+A register access that the core had carried out before a core reset, but that had not
+yet been acknowledged, is carried out again after release. Every write repeats without
+effect except a TIME load, which then sets the counter to the written value after the
+release instead of leaving it at 0. Software that loads TIME near a core reset must read
+TIME back after the reset, or load it again.
+
+In ``scan_mode`` both synchronizers are bypassed and the reset ports drive their domains
+directly. The resets act through the data path of the flops, so they do not disturb the
+shift.
 
 Scan
 ====
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on ``scan_clk`` with ``scan_mode``
-held at 1 and ``scan_enable`` high during shift. In ``scan_mode`` both resets drive their
-domains directly, without the synchronizers. The four select flops on the PLL clocks are
-not on the chains. One chain begins with the ``reg_clk`` flops and passes into the
-``core_clk`` flops through a lockup latch. A chain inverts where the scan flop has only a
-QN output, so the chain order and inversions are taken from the final netlist. The chain
-lengths are to be measured after stitching.
+Every functional flop is a scan flop (``SDFH``) except the four select flops on
+``pll_a_clk`` and ``pll_b_clk``. The flops are stitched by placement into eight chains,
+each from ``scan_in[k]`` through a buffer at the pin to ``scan_out[k]``. Chain 0 begins
+with the ``reg_clk`` flops, and a lockup latch (``u_scan_lockup``, ``DLLx1`` on the ``reg_clk``
+tree, transparent while the clock is low) sits where the chain passes into the
+``core_clk`` flops. It holds the last ``reg_clk`` bit for half a ``scan_clk`` period
+(5 ns), which covers any difference between the two trees. Each flop passes its QN output
+to the next scan input, so a chain of L flops inverts L times, and a chain of odd length
+returns the complement of what was shifted in. The chain lengths of run 5 are given in
+section 10. The order of every chain, ``scan_in`` first, is in
+``build/flow/reports/scan_chains.txt``, which is written with the database that is handed
+off.
+
+The scan ports are used in the modes listed below. The clock gates of the pipeline
+stages take ``scan_enable`` as their test enable. The PLL clocks are blocked at the core
+clock select in ``scan_mode``, so they may run or stop during test, and ``rate_sel`` has
+no effect there.
+
+==============  =============  ===============  ====================  =======================
+Mode            ``scan_mode``  ``scan_enable``  Clock of both trees   Constraints
+==============  =============  ===============  ====================  =======================
+Functional      0              0                PLL and ``reg_clk``   ``func_hi``,
+                                                                      ``func_lo``
+Shift           1              1                ``scan_clk``          ``scan_shift``
+Capture         1              0                ``scan_clk``          None
+==============  =============  ===============  ====================  =======================
 
 Power
 =====
 
-The static IR analysis takes the supply at bump sites over the block, one per rail every
-50 um in each direction, each modelled as the M9 strap points under a 16 um pad. It runs
-in ``func_hi`` with 3 mW per 256x64 macro and 2 mW per 256x32 macro at 850 MHz (32 mW),
-and the cell power from the activity of the testbench workload run. The limit of 3% per
-rail is the block's share of the chip's budget, because the drops of the chip grid and of
-the block grid add. M8 and M9 carry only power, and the bump sites must lie over the
-block's M9 straps. The results are listed below.
+The block has one supply domain with the rails VDD and VSS, analysed at 0.7 V. Standard
+cells take the supply from M1 and M2 rails, and the SRAMs from their M4 pins through the
+M5 straps that cross them. The block's supply pins are its M9 straps, which run
+vertically, 1.6 um wide, with VDD and VSS alternating every 5.4 um. Below them the M8
+straps run horizontally, 1.6 um wide, with VDD and VSS alternating every 2.7 um. M8 and
+M9 carry only power.
 
-===============================  ================
-Quantity                         Value
-===============================  ================
-Cell power, ``func_hi``          to be measured
-Worst static drop, VDD           to be measured
-Worst static drop, VSS           to be measured
-===============================  ================
+The IR analysis feeds each rail from bumps in a square lattice of 50 um pitch, 3 columns
+by 4 rows over the core, with the VSS lattice shifted by 25 um in x and in y and the
+whole pattern centred on the core (``scripts/bump_sources.tcl``). Each bump is taken as
+the crossings of M9 and M8 straps of its rail under a 16 um pad. The chip's bump map must
+provide this pattern over the block, because the drop figures hold only for it.
+
+The specification allows the block's own grid 3% of the supply per rail (21 mV), because
+the drops of the chip grid and of the block grid add. The analysis is static, in
+``func_hi``, with the cell power from the activity of the testbench workload and the
+SRAM power from their Liberty models and the configured power of 3 mW per 256x64 and
+2 mW per 256x32 macro. The figures of run 5 are given in section 10.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from the routed database. The timing views rest on a
-typical-only SRAM model with a 10% derate and are estimates.
+The views that the flow writes from the routed database are listed below.
 
-===============  ============================================================================
-View             Contents
-===============  ============================================================================
-GDS              Layout of the routed block
-LEF              Abstract with pins, M1 to M7 obstructions and the M8 and M9 supply straps
-Liberty          Timing model of the block for each mode at the SS and FF corners
-Netlist          Verilog netlist of the routed block, scan chains stitched
-SPEF             Extracted parasitics for each corner
-SDC              Constraints for ``func_hi``, ``func_lo`` and ``scan_shift``
-Pin order        East-edge pin order of section 3
-===============  ============================================================================
+==============  ============================================  ======================================
+View            File                                          Notes
+==============  ============================================  ======================================
+Layout          ``build/flow/final.gds``                      The SRAMs are empty cells, and their
+                                                              layout is merged at chip level
+Placement       ``build/flow/final.def``,
+                ``build/flow/final.odb``
+Netlist         ``build/flow/final.v``                        Scan chains stitched
+Parasitics      ``build/flow/spef/final-MODE-CORNER.spef``    Written by ``make backend-reports``,
+                                                              one set of RC rules for both corners
+Constraints     ``constraints/func_hi.sdc``, ``func_lo.sdc``  Port delays against the mean arrival
+                and ``scan_shift.sdc``                        of the layout
+Scan chains     ``build/flow/reports/scan_chains.txt``        Flop order and lockup position
+East pin order  ``doc/east_pin_order.txt``                    Section 4
+==============  ============================================  ======================================
+
+The flow writes no LEF abstract and no Liberty timing model of the block.
+
+Status of run 5
+===============
+
+Run 5 is the routed database of the RTL of commit de4de3d and the back end of commit
+4e4a064, with the earlier clock path described in section 2. Its figures that chip
+integration uses are listed below.
+
+=========================================  ================================================  ============================
+Quantity                                   Run 5                                             Measured by
+=========================================  ================================================  ============================
+Mean ``core_clk`` arrival, ``func_hi``     346.6 ps at SS, 264.7 at TT, 222.0 at FF          ``signoff`` clocks
+Mean ``core_clk`` arrival, ``func_lo``     341.8 ps at SS, 261.1 at TT, 219.0 at FF          ``signoff`` clocks
+Mean ``reg_clk`` arrival                   142.7 ps at SS, 110.7 at TT, 94.8 at FF           ``signoff`` clocks
+Mean ``scan_clk`` arrival, ``scan_shift``  287.0 ps at SS, 220.6 at TT, 185.4 at FF          ``signoff`` clocks
+Port registers from the mean, SS           14.8 ps (``core_clk``), 5.2 ps (``reg_clk``)      ``signoff`` clocks
+Insertion to flop or SRAM, late at SS      354.3 to 393.1 ps (mean 376.7) in ``func_hi``,    ``make check-insertion``
+                                           349.8 to 388.6 ps (mean 372.2) in ``func_lo``
+Insertion, pin to tree root, SS            138.5 ps in ``func_hi``, 134.0 ps in ``func_lo``  ``make check-insertion``
+Skew within ``core_clk``                   38.8 ps in both modes                             ``make check-insertion``
+Mean insertion difference of modes         4.5 ps                                            ``make check-insertion``
+Worst setup slack                          +10.3 ps (``func_hi``, SS)                        ``signoff``
+Core rows                                  146.34 x 190.08 um from (2.052, 2.160) um         Routed database
+East pins                                  ``evt_valid[0]`` at y = 192.144 um to             ``scripts/pin_order.tcl``
+                                           ``evt_data[511]`` at y = 20.368 um
+M9 straps                                  VSS at x = 4.05 + 10.8k um,                       ``scripts/bump_sources.tcl``
+                                           VDD at x = 9.45 + 10.8k um
+Scan chains                                889 flops in chains 0 to 6, 886 in chain 7,       ``scan_stitch``,
+                                           106 ``reg_clk`` flops ahead of the lockup         ``make check-scan-shift``
+                                           latch, every chain shifts a pattern through
+Power, workload in ``func_hi`` at TT       75.2 mW, 61.0 mW of it in the SRAMs               ``signoff`` power
+Static IR drop                             1.40% (9.76 mV) on VDD,                           ``signoff`` ir
+                                           1.27% (8.88 mV) on VSS
+=========================================  ================================================  ============================
+
+The block is not signed off. The recorded sign-off of run 5 ended in SIGNOFF OPEN with
+26 check groups passed and the slack and electrical groups open. The open items and what
+they mean for integration are listed below.
+
+=========================  ===============================================  ==================================
+Item                       Run 5                                            For integration
+=========================  ===============================================  ==================================
+Hold, functional modes     -3.9 ps at FF (9 endpoints), -2.0 ps at TT,      ``res_data`` needs 3.9 ps of hold
+                           ``res_data[30]`` into ``u_intake.in_data[30]``   beyond the 30 ps minimum of
+                                                                            section 3
+Hold, ``scan_shift``       -46.3 ps at SS, -44.1 at TT, -42.1 at FF         ``res_data`` needs 46.3 ps of hold
+                           (67 to 74 endpoints), ``res_data`` into the      beyond the budget of section 3
+                           intake flops
+Slew over 320 ps           52 pins at SS, 40 at TT, 67 at FF. Worst 426 ps  Every affected net is constant
+                           on a net held constant by ``scan_mode``, and     in operation
+                           388 ps at the 26 buffers of the constant event
+                           bits behind one tie cell
+Core clock insertion       Up to 393.1 ps against the specification's       The mean arrival will change
+                           350 ps                                           with the next run
+Rate switch phase          588.235 ps on the RTL without cell delays        Not measured on the netlist
+                           (``make check-rate-switch``)                     with SDF at SS and FF
+Timing repair after route  The ECO route stopped with DRT-1231, and the     The hold and slew figures above
+                           GDS was made from the detailed route as it       are those of the unrepaired
+                           stood                                            route
+Capture mode               Not constrained                                  Capture at 100 MHz is untimed
+IR feed points             The sign-off configuration places the bump       The drop figures rest on a
+                           lattice origin at (12, 8) um, while the script   lattice 1 to 2 um off the
+                           gives (13, 10) um on run 5's database            script's
+Checks of limited scope    DRC ran on 64 of the die's 320 windows. LVS      Chip-level DRC and LVS must
+                           traced metal to cell pins without device         cover the block
+                           extraction. Equivalence compared only with
+                           ``scan_mode`` and ``scan_enable`` at 0
+SRAM models                Typical only, with a 10% derate                  Timing and power of the SRAM
+                                                                            paths are estimates
+=========================  ===============================================  ==================================
