@@ -38,6 +38,11 @@ ORFS         := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 ORFS_RESULTS := $(FLOW)/orfs/results/asap7/dcs_top/base
 
+# Global placement: full is timing and routability driven, and quick, which
+# the ci target sets, places by wirelength alone. The stage reads it from the
+# environment.
+export PLACE_EFFORT := full
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -92,7 +97,14 @@ $(FLOW)/power_grid.stamp: $(FLOW)/floorplan.odb flow/power_grid.tcl $(KIT) FORCE
 $(FLOW)/scan.stamp: $(FLOW)/power_grid.odb flow/scan.tcl FORCE
 	$(stamp)
 
-$(FLOW)/global_place.stamp: $(FLOW)/scan.odb flow/global_place.tcl $(KIT) $(SDC) FORCE
+# The command-line settings of global placement, kept as content
+$(FLOW)/global_place.settings: FORCE
+	@mkdir -p $(@D)
+	@echo 'PLACE_EFFORT=$(PLACE_EFFORT)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/global_place.stamp: $(FLOW)/scan.odb flow/global_place.tcl $(KIT) $(SDC) \
+                            $(FLOW)/global_place.settings FORCE
 	$(stamp)
 
 $(FLOW)/detail_place.stamp: $(FLOW)/global_place.odb flow/detail_place.tcl $(KIT) $(SDC) FORCE
@@ -226,9 +238,16 @@ floorplan-report: $(FLOW)/detail_place.odb
 # constraints held to the limits, and the floorplan, reset and rate switch
 # checks with their bad cases. The floorplan check reads the legalized
 # placement, since global placement still lets cells overlap the keep-outs.
+# CI places with the quick global placement: the early sign-off and the
+# floorplan check judge constraints, taps, macros, pins, keep-outs and scan
+# flops, none of which depends on slack or congestion. Without the
+# timing-driven resizing, repair adds more buffers and the utilization comes
+# out about one point above the full placement's; make signoff holds the
+# full placement to the same check.
 .PHONY: ci ci-function ci-early ci-floorplan ci-rtl-checks
 
-ci: ci-function ci-early ci-floorplan ci-rtl-checks
+ci:
+	$(MAKE) --no-print-directory ci-function ci-early ci-floorplan ci-rtl-checks PLACE_EFFORT=quick
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function

@@ -34,7 +34,16 @@ foreach port {scan_mode scan_enable} {
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -density 0.55 -timing_driven -routability_driven
+# PLACE_EFFORT=quick, which CI sets, places by wirelength alone: nothing
+# that CI judges on this placement depends on slack or congestion. The
+# setting is part of this stage's stamp, so a quick placement never stands
+# in for a full one.
+set place_effort [expr {[info exists ::env(PLACE_EFFORT)] ? $::env(PLACE_EFFORT) : "full"}]
+switch -- $place_effort {
+  full    { global_placement -density 0.55 -timing_driven -routability_driven }
+  quick   { global_placement -density 0.55 }
+  default { error "PLACE_EFFORT is $place_effort, expected full or quick" }
+}
 
 estimate_parasitics -placement
 repair_design
