@@ -193,8 +193,9 @@ SIGNOFF := signoff run signoff/dcs_top.toml
 .PHONY: signoff signoff-run own-checks
 
 # The own checks run beside the sign-off command, whose jobs take 12 of the
-# 15 cores.
-SIGNOFF_JOBS := 12
+# 15 cores. SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_JOBS  := 12
+SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW)/final.gds
 	@mkdir -p build/signoff
@@ -206,7 +207,7 @@ signoff: $(FLOW)/final.gds
 	 exit $$status
 
 signoff-run: $(FLOW)/final.gds
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/dcs_top
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcs_top
 
 own-checks: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift \

@@ -555,11 +555,27 @@ Mean insertion difference between modes  under 10 ps  20 ps   over 10 ps
 Power grid
 ==========
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry only
-power. The M5 straps cross the macros and connect to their M4 supply pins. M6 and M8 both
-run horizontally, so each M8 strap lies over an M6 strap at the same pitch and offset and
-is joined to it by short M7 landing arrays with gaps where vertical M7 signal wires cross.
-Signals route on M2 to M7.
+The grid uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps that carry
+only power. The M5 straps cross the macros and connect to their M4 supply pins. M6 and M8
+both run horizontally, so each M8 strap lies over an M6 strap at the same pitch and
+offset. Signals route on M2 to M7.
+
+M7 carries continuous vertical straps, a VDD and a VSS strap of 0.544 um every 10.8 um,
+which join every M6 and M8 strap they cross. The plan had short M7 landing arrays at each
+M6 and M8 pair instead, to leave M7 to signals. The straps are kept, because signals do not
+need that layer. The figures that decide it are listed below.
+
+===========================================  ============  ============
+Figure                                       Run 5         Run 6
+===========================================  ============  ============
+M7 signal use at global route                2.00%         1.56%
+Static IR drop, VDD (limit 3%)               1.40%
+Static IR drop, VSS (limit 3%)               1.27%
+===========================================  ============  ============
+
+The straps take about a tenth of the M7 tracks, and global routing uses under 2% of the
+rest, so landing arrays would free tracks that no net uses, at the cost of a longer path
+from the M8 straps to the M6 straps.
 
 The supplies are fed at bump sites over the block, one per rail every 50 um in each
 direction, which gives 12 sites per rail over the core. Each site is taken as the M9 strap
