@@ -79,3 +79,20 @@ Faults found while implementing and closing the design are listed below with the
    "I2", "In ``scan_shift`` the flow held ``scan_enable`` by case analysis, so the stage clock gates passed no clock in the flow's timer, and hold repair never saw the registers behind them. Sign-off timed them and failed the intake flops by 46 ps (run 5).", "serious", "The flow holds the scan flops' enables at 1 instead of the port, which leaves the clock gates free.", "Hold passes of run 6 in ``scan_shift`` at global route, and sign-off of run 6"
    "I3", "The ECO removed every fill and decap cell before its edits, and its detailed route stopped at a scan enable pin without an access point (DRT-1231) on a net that no edit had touched, twice in run 5.", "serious", "Fill is removed only within 3 um and one row of a new or resized cell and put back before routing, and the nets of the cells beside each new cell are routed again.", "ECO run of run 6 (``runs/``)"
    "I4", "The core clock took 138 ps from the PLL pin to the root of the tree (two port buffers, ICG, OR stage and two-level test mux), and its insertion missed 350 ps by 43 ps (run 5).", "serious", "PLL ports drive their gates directly, one AO222 cell selects the clock, and a BUFx16f beside it drives the trunk.", "``make check-insertion`` on run 6"
+
+Mutant survivors
+================
+
+The mutants check of ``signoff`` draws 30 mutants over the whole design and 20 over the
+control logic. With the ``scan_rest`` step of ``test=rate``, which caught the two
+survivors in the new clock select, the bench leaves one survivor in each set (29 of 30 and
+19 of 20), both in the reset of entry 6 of ``u_coprocessor.op_write``
+(mutant 22 sends that reset write to entry 2, mutant 103 drops it). The entry then keeps
+its write select through a core reset. No port can show this, because the select acts
+only through the register file write at the first stage edge after release, and that
+write carries zero. ``wdata_q`` is cleared by the same reset on the free core clock, the
+register file and the rule table are cleared, and ``op_rule`` selects NOP in every lane,
+so ``reg_file[6]`` takes 0, its own reset value. At the same edge the select is loaded
+again from ``write_next``. This needs the internal reset to span three core edges, which
+the specified minimum of four core clock cycles on ``core_rst_n`` guarantees. A reset
+shorter than the specification allows could show the fault.
