@@ -179,6 +179,7 @@ clean-flow:
 include flow/backend.mk
 include flow/handoff.mk
 include tests/checks.mk
+include tests/rate_switch_gate.mk
 include scripts/checks.mk
 
 SIGNOFF := signoff run signoff/dcs_top.toml
@@ -211,7 +212,7 @@ signoff-run: $(FLOW)/final.gds
 
 own-checks: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift \
-	  check-floorplan check-xreset check-rate-switch
+	  check-floorplan check-xreset check-rate-switch check-rate-switch-gate
 
 # ----------------------------------------------------------------------------
 # Hand-off files
