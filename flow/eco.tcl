@@ -46,6 +46,17 @@ if {$pass eq "route"} {
     exit
   }
 
+  # Every wire is removed and the whole block routed again on its guides.
+  # With the other wires in place, the router's pin access found no access
+  # point for scan enable pins on nets that no edit had touched, and it
+  # stopped with DRT-1231 (run 5 twice, run 6 once, with the neighbours'
+  # nets and the fill around new cells already taken care of).
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -droute_end_iter 64 -output_drc build/flow/reports/eco_drc.rpt -verbose 1
   write_db $output
