@@ -516,27 +516,31 @@ cells are few, so the SLVT share stays far below 35%.
 
 The insertion is budgeted at SS with the late derate of 5%, from the clock pin to the
 latest flop or SRAM clock pin, on extracted parasitics. The budget below splits the path
-of the latest sink into its parts. The run 5 column is measured on that run's routed
-database (``u_intake.in_data[31]``, 393.0 ps), where the select was an OR of two inverting
-stages followed by a two-level NAND mux, and the tree builder had put two buffers between
-each PLL port and its clock gate. The planned column follows from removing those port
-buffers (33 ps) and the two NAND levels and inverter of the OR (53 ps with the slow edge
-into the root wire), and aims at 340 ps for the latest sink so that the sign-off corners
-keep margin.
+of the latest sink into its parts. Run 5 is measured on its routed database at
+``u_intake.in_data[31]`` (393.0 ps), where the select was an OR of two inverting stages
+followed by a two-level NAND mux and the tree builder had put two buffers between each PLL
+port and its clock gate. Run 6 is measured on its detailed route at the latest sink, the
+decode SRAM ``u_decode.u_table0`` (334.0 ps), with the PLL ports driving their gates, the
+one-cell select and a root buffer beside it. The plan aims at 340 ps for the latest sink,
+so that the sign-off corners keep margin.
 
-===========================================  ===========  ===========
-Part of the latest sink's clock path         Run 5        Planned
-===========================================  ===========  ===========
-Pin and port buffers                         50 ps        12 ps
-PLL clock gate                               17 ps        17 ps
-OR stage and test mux                        72 ps        30 ps
-Wire from the select to the root buffer      17 ps        10 ps
-Trunk (root buffer and first level)          58 ps        60 ps
-Delay buffers that balance the branch        87 ps        75 ps
-Stage clock gate                             23 ps        23 ps
-Branch and leaf buffers with wires           67 ps        70 ps
-Total                                        393 ps       297 to 340 ps
-===========================================  ===========  ===========
+===========================================  ===========  ===========  ===========
+Part of the latest sink's clock path         Run 5        Planned      Run 6
+===========================================  ===========  ===========  ===========
+Pin and port buffers                         50 ps        12 ps        11 ps
+PLL clock gate                               17 ps        17 ps        15 ps
+Select (OR stage and test mux in run 5)      72 ps        30 ps        30 ps
+Root buffer beside the select, with wire     17 ps        20 ps        21 ps
+Trunk (first two levels)                     58 ps        60 ps        60 ps
+Delay buffers that balance the branch        87 ps        75 ps        109 ps
+Stage clock gate or SRAM gate copy           23 ps        23 ps        57 ps
+Branch and leaf buffers with wires           67 ps        70 ps        31 ps
+Total                                        393 ps       307 ps       334 ps
+===========================================  ===========  ===========  ===========
+
+In run 5 the root wire of 17 ps was driven by the mux itself. The latest sink of run 6 is
+an SRAM, whose 25 fF clock pin takes 54 ps from its ``ICGx3`` gate copy, so its branch
+carries more delay buffers and fewer leaf levels than a flop branch.
 
 The gated branches are one clock gate and two buffer levels deeper than the free ones, and
 the tree builder pads the shallower branches with delay buffers to balance them. The

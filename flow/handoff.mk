@@ -105,7 +105,7 @@ HANDOFF_TIMING := $(HANDOFF_DIR)/dcs_top.odb $(HANDOFF_DIR)/dcs_top.spef \
                   $(HANDOFF_CHECK) $(HANDOFF_KIT) $(SDC) $(HANDOFF_SIGNOFF)
 
 define handoff_liberty
-$(HANDOFF_DIR)/dcs_top_$(1)_$(2).lib: $(HANDOFF_TIMING) scripts/handoff_liberty.tcl
+$(HANDOFF_DIR)/dcs_top_$(1)_$(2).lib: $(HANDOFF_TIMING) scripts/handoff_liberty.tcl scripts/typical_liberty.tcl
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/liberty_$(1)_$(2).log scripts/handoff_liberty.tcl
 	HANDOFF_CHECK=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \

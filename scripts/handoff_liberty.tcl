@@ -5,6 +5,7 @@
 
 source flow/kit.tcl
 source flow/backend.tcl
+source scripts/typical_liberty.tcl
 
 set mode     $::env(HANDOFF_MODE)
 set corner   $::env(HANDOFF_CORNER)
@@ -14,30 +15,6 @@ set name     dcs_top_${mode}_$corner
 # ----------------------------------------------------------------------------
 # Corner
 # ----------------------------------------------------------------------------
-
-# The typical (TT) Liberty of every flavour and macro, in the releases that
-# read_corner_liberty takes for SS and FF
-proc read_typical_liberty {} {
-  global lib_dir
-  suppress_message STA 1212
-  define_corners typical
-  set flavours {L LVT R RVT SL SLVT}
-  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                SIMPLE 211120.lib.gz SEQ 220123.lib}
-  foreach lib [[ord::get_db] getLibs] {
-    if {[regexp {^asap7sc7p5t_28_(L|R|SL)_} [$lib getName] -> tag]} {
-      set vt [dict get $flavours $tag]
-      dict for {group release} $releases {
-        read_liberty -corner typical $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
-      }
-    }
-    foreach master [$lib getMasters] {
-      if {[$master isBlock]} {
-        read_liberty -corner typical $lib_dir/[$master getName].lib
-      }
-    }
-  }
-}
 
 # One corner in the session: with several, write_timing_model mixes them
 read_db $out_dir/dcs_top.odb

@@ -42,7 +42,7 @@ $(RSG_OUT)/source.txt: rsg-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One corner per OpenROAD session; the states file comes with the SDF
-$(RSG_OUT)/sdf/%.sdf: $(RSG_OUT)/source.txt scripts/write_sdf.tcl \
+$(RSG_OUT)/sdf/%.sdf: $(RSG_OUT)/source.txt scripts/write_sdf.tcl scripts/typical_liberty.tcl \
                       flow/backend.tcl flow/kit.tcl $(RSG_SDC)
 	@mkdir -p $(@D)
 	SDF_DB=$(RSG_DB) SDF_CORNER=$* SDF_OUT=$@ SDF_STATES=$(RSG_OUT)/sdf/$*.states \
