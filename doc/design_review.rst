@@ -29,12 +29,12 @@ The findings of the first review are listed below.
    "R8", "A port completed a transfer at the edge after its reset asserted, and the result was lost in reset.", "serious", "Superseded by the synchronized reset of 2R5. A domain and its ports enter reset at one edge of their clock.", "``test=reset_core``, ``test=reset_reg``"
    "R9", "Near the counter wrap an event at 0x0000_0004 sorts ahead of one at 0xFFFF_FFF8, which issues 13 cycles late.", "serious", "Every time comparison uses the signed 32-bit difference. TIME can be loaded to start near the wrap.", "``test=wrap``"
    "R10", "The strips added up to 153 um, or 157.8 um with LEF sizes and keep-outs, against a 143 um core.", "serious", "Macro columns from LEF sizes (29.1 and 18.7 um), queue 41 um, west and center share 54 um.", "``make floorplan-report`` on run 5 (macro and strip coordinates, queue strip 41.0 um) in ``runs/``, and the placement picture"
-   "R11", "With LVT clock cells the ICG, OR and test mux take 82 ps at SS, which gives 382 ps of insertion against 350.", "serious", "Every clock-path cell is SLVT. Budget 70 ps above the mux and 260 ps below.", "``make check-insertion`` on routed run 5: 354 to 393 ps, still over 350 ps and open in ``signoff/pending``"
-   "R12", "A hand-built trunk left gated branches unbalanced, with 84 ps of skew against 80.", "serious", "The tree is built from the mux output with M5 wire estimates, gated and free branches together.", "``make check-insertion`` on routed run 5: 38.8 ps in both modes"
+   "R11", "With LVT clock cells the ICG, OR and test mux take 82 ps at SS, which gives 382 ps of insertion against 350.", "serious", "Every clock-path cell is SLVT. Budget 70 ps above the mux and 260 ps below.", "``make check-insertion`` on routed run 6: 285.6 to 334.3 ps in ``func_hi`` (run 5: 354 to 393 ps), after the one-cell select of I4"
+   "R12", "A hand-built trunk left gated branches unbalanced, with 84 ps of skew against 80.", "serious", "The tree is built from the mux output with M5 wire estimates, gated and free branches together.", "``make check-insertion`` on routed run 6: 48.7 ps in both modes (run 5: 38.8 ps)"
    "R13", "At 12 entries the window flops and selects fill 67% of a 30 um queue strip.", "serious", "The queue strip is 41 um wide for 12 entries at about 55%.", "``make floorplan-report`` on run 5: 48.9% in the queue strip at 6 entries, and the placement picture"
    "M1", "A rewrite by tag is ambiguous when two pending entries share the tag.", "minor", "The earliest entry of the tag is taken.", "``test=rewrite``"
-   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "Matched inverting cells in the OR stage. The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``make check-rate-switch`` on RTL (588.235 ps); the netlist with SDF at SS and FF is not yet run"
-   "M3", "M6 and M8 both run horizontally, so unrelated pitches leave M8 straps unconnected.", "minor", "Each M8 strap lies over an M6 strap, joined by M7 landing arrays with gaps for M7 signals.", "Grid check and IR drop of ``signoff`` on run 5 (1.40% VDD, 1.27% VSS). M7 carries continuous straps over each M6 and M8 pair in place of landing arrays"
+   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``make check-rate-switch-gate``: run 5's netlist gave 576.5 ps at SS and 583.2 ps at FF, open in ``signoff/pending``"
+   "M3", "M6 and M8 both run horizontally, so unrelated pitches leave M8 straps unconnected.", "minor", "Each M8 strap lies over an M6 strap, joined by M7 landing arrays with gaps for M7 signals.", "Grid check and IR drop of ``signoff``. M7 carries continuous straps in place of landing arrays, since global routing uses under 2% of M7 (specification, power grid)"
 
 Second review of the plan
 =========================
