@@ -22,15 +22,24 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 5    4e4a064  global route   +7.8        0.0        +6.0     0         n/a    7,544       `Fixed outline, repaired trees and route`_
 5    4e4a064  detail route   +10.3       0.0        -3.9     0         0      7,544       `Fixed outline, repaired trees and route`_
 5    4e4a064  sign-off       +10.3       0.0        -46.3    0         0      7,544       `Fixed outline, repaired trees and route`_
+6    e310cba  detail place   +3.8        0.0        n/a      n/a       n/a    7,226       `One-cell clock select, hold before routing`_
+6    e310cba  global route   +8.3        0.0        +10.0    0         n/a    7,672       `One-cell clock select, hold before routing`_
+6    e310cba  detail route   +0.3        0.0        -1.0     0         0      7,672       `One-cell clock select, hold before routing`_
+6    c9b7d64  sign-off       -3.2        -13.5      +0.9     0         0      7,675       `One-cell clock select, hold before routing`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
 at SS). Run 5's hold at global route is the FF figure of the hold pass, at
 detailed route the sign-off FF figure of ``func_hi``, and at sign-off the worst
-of every mode and corner, again ``scan_shift`` at SS.
+of every mode and corner, again ``scan_shift`` at SS. Run 6's hold at global route is
+the worst after its hold passes (``scan_shift`` at FF), at detailed route the flow's FF
+figure in ``func_hi`` on extracted parasitics, and at sign-off the worst of every mode and
+corner. Its ECO route is the full route of commit c9b7d64 after the ECO's edits, from
+which the GDS was written.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
 .. _Scan stitching, clock trees and routing: 003_clock_tree_and_route.rst
 .. _Full sign-off of the first GDS: 004_run4_signoff.rst
 .. _Fixed outline, repaired trees and route: 005_run5_repaired.rst
+.. _One-cell clock select, hold before routing: 006_run6_closure.rst

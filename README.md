@@ -1,5 +1,11 @@
 # Montalcino-DCS event scheduler (`dcs_top`)
 
+![dcs_top layout, run 6: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
+
+The picture shows the 12 SRAM macros and the placed cells of run 6's final
+database, with the routing hidden. `make layout-picture` draws it with
+`scripts/layout_image.tcl`.
+
 `dcs_top` is the dynamic-circuit event scheduler of a qubit control chip. It
 takes one 64-bit measurement result per cycle from the readout discriminator
 (west), runs a four-lane coprocessor step on it, looks the syndrome up in two
@@ -9,74 +15,64 @@ up to one event per channel per cycle to the pulse generators (east). A
 request/acknowledge register port on `reg_clk` (south) loads the tables and
 reads status. It is built flat in ASAP7 at 850 MHz (`func_hi`) and 625 MHz
 (`func_lo`), with a scan mode (`scan_shift`) on the same layout: about 55,000
-cells and 12 fakeram SRAMs.
+cells and 12 fakeram SRAMs. The routed signal wires of run 5 are drawn in
+`doc/images/dcs_top_routed.png`.
 
-![dcs_top routed, run 5](doc/images/dcs_top_routed.png)
+## Release 1.0
 
-The first picture shows the signal wires of run 5 after detailed routing
-(M2 to M7, power hidden), with the 520 east pins on M6 along column B. The
-second shows the placement density of the same run.
-
-![dcs_top placement density, run 5](doc/images/dcs_top_placed.png)
-
-The placement of run 5 (commit 4e4a064) has the history
-SRAMs in the north-west corner, decode SRAMs back to back with branch column A,
-the queue strip between the two branch columns, and column B on the east edge.
-It is drawn by `scripts/layout_image.tcl`, and `make floorplan-report` gives the
-macro and strip coordinates.
+Release 1.0 is not cut. The release run (`signoff run --release`) requires
+that nothing stands open, and three items stand open (below), so it was not
+run. The database to hand off is run 6's (commit e310cba with the ECO route
+pass of commit c9b7d64), which is not signed off.
 
 ## Targets and measured results
 
-Each figure names the run or check that made it. Run 5 is the RTL of commit
-de4de3d with the back end of commit 4e4a064; its sign-off figures come from
-`signoff run` on its routed database before the ECO stages (runs/
-005_run5_repaired.rst).
+Each figure names the run or check that made it. Run 6 is the RTL and back end
+of commit e310cba with the ECO route pass of commit c9b7d64, built by make from synthesis on 8 threads (detailed
+routing on 14); its sign-off figures come from `signoff run --record` on its final database
+(runs/006_run6_closure.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (SS, 5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +10.3 ps SS, +282.6 TT, +363.6 FF | signoff, run 5 |
-| core_clk setup, func_lo | slack >= 0 at 1600 ps | +425.0 ps SS | signoff, run 5 |
-| Hold, functional modes | slack >= 0 | +1.2 ps SS, -2.0 TT, -3.9 FF (miss, 9 endpoints) | signoff, run 5 |
-| Hold, scan_shift | slack >= 0 | -46.3 ps SS, -42.1 FF (miss, res_data inputs) | signoff, run 5 |
-| Setup, scan_shift | slack >= 0 | +1003.7 ps SS | signoff, run 5 |
-| Insertion, pin to every flop and SRAM | <= 350 ps | 354 to 393 ps func_hi, 350 to 389 ps func_lo (miss) | `make check-insertion`, run 5 |
-| Skew within core_clk | <= 80 ps | 38.8 ps | `make check-insertion`, run 5 |
-| Mean insertion, func_hi against func_lo | <= 20 ps | 4.5 ps | `make check-insertion`, run 5 |
-| Port registers from the mean arrival | <= 30 ps | 14.8 ps | signoff clocks, run 5 |
+| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -3.2 ps SS (miss, 9 endpoints), +295.2 TT, +396.3 FF | signoff, run 6 |
+| core_clk setup, func_lo | slack >= 0 at 1600 ps | +420.4 ps SS, +593.5 TT, +652.0 FF | signoff, run 6 |
+| Hold, functional modes | slack >= 0 | +25.8 ps SS, +17.2 TT, +8.3 FF | signoff, run 6 |
+| Hold, scan_shift | slack >= 0 | +16.3 ps SS, +17.1 TT, +0.9 FF | signoff, run 6 |
+| Setup, scan_shift | slack >= 0 | +960.5 ps SS | signoff, run 6 |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 285.6 to 334.3 ps func_hi, 283.5 to 332.2 ps func_lo | `make check-insertion`, run 6 |
+| Skew within core_clk | <= 80 ps | 48.7 ps | `make check-insertion`, run 6 |
+| Mean insertion, func_hi against func_lo | <= 20 ps | 2.1 ps | `make check-insertion`, run 6 |
+| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 6 |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload` |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload` |
-| SLVT share | <= 35% of cells | 16.02% | `make check-cell-mix`, run 5 |
-| Utilization | 53% | 52.76% (53,648 cells) | `make check-cell-mix`, run 5 |
-| Outline | 1.3 tall to 1 wide at 53% | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | `scripts/outline.tcl` on run 4 |
-| Rate switch, shortest phase at the mux output | >= 588 ps | 588.235 ps, RTL without cell delays, nothing lost in 24 switches | `make check-rate-switch` |
-| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 5 |
-| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 5 |
-| Static IR drop | <= 3% per rail | 1.40% VDD, 1.27% VSS | signoff ir, run 5 |
-| Power, workload at TT | | 75.2 mW (61.0 mW SRAMs) | signoff power, run 5 |
-| Slew | <= 320 ps | 52 pins over at SS (miss) | signoff electrical, run 5 |
-| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 5 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | 98.7% lines, 96.4% branches | signoff coverage |
+| SLVT share | <= 35% of cells | 15.05% | `make check-cell-mix`, run 6 |
+| Utilization | 53% | 53.23% (55,430 placed cells) | `make check-cell-mix`, signoff, run 6 |
+| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 6 |
+| Rate switch, shortest phase at the core clock root | >= 588 ps | 576.5 ps SS, 583.2 ps FF on run 5's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 5; `make check-rate-switch` |
+| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 6 |
+| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 6 |
+| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 6 |
+| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 6 |
+| Slew | <= 320 ps | 9 pins at FF up to 324.4 ps (miss), none at SS or TT | signoff electrical, run 6 |
+| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 6 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 6 |
+| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 6 |
 
 ## Status
 
-The design is **not signed off**. The recorded full `signoff run` of run 5's
-routed database ended in SIGNOFF OPEN: 26 check groups passed, and hold
-(input paths into the intake flops, up to -46.3 ps in `scan_shift` and -3.9 ps
-at FF in the functional modes) and slew (52 to 67 pins over 320 ps on constant
-nets) failed. Each miss stands in `signoff/pending` with its figure. Setup is
-met in every mode and corner, and routing, DRC, LVS, equivalence, clocks, power and IR drop pass.
-The core clock insertion misses the specification's 350 ps by up to 43 ps.
+The design is **not signed off**. The recorded full `signoff run --record` of
+run 6's routed database and GDS ended in SIGNOFF FAIL with 25 check groups passed: slack failed on the setup miss below, which was not yet on the pending list, and electrical stayed open. Hold is met in every mode
+and corner, the clock insertion is within 350 ps in both functional modes, and
+routing, DRC, LVS, equivalence, crossings, clocks, power and IR drop pass. Two
+sign-off items miss by small margins, each in `signoff/pending`: setup in
+`func_hi` at SS by 3.2 ps on 9 endpoints after the ECO's full route, and slew
+at FF on one scan enable net (9 pins, worst 324.4 ps against 320). The rate
+switch test of the routed netlist, an own check, misses the 588 ps phase floor
+(`rate_switch_gate` in `signoff/pending`).
 
-The ECO stage (tie split, slew repair with the test ports free) and the stage
-`eco_hold` (hold in `scan_shift` on the routed database) were written for
-these misses. The ECO's detailed route stopped at a pin without an access
-point (DRT-1231), so both are left out of the chain to the GDS, and the
-signed-off database is the detailed route as it stands.
-
-**RTL freeze** is declared at commit de4de3d. From here an RTL change needs a
-reason from a report, a review or a failing test, given in its commit and in
-`runs/`.
+**RTL freeze** was declared at commit de4de3d. The one change since, the
+one-cell clock select of commit a35d0dd, has its reason from run 5's insertion
+report in `runs/006_run6_closure.rst`.
 
 ## Required tools
 
@@ -90,18 +86,51 @@ the project's sign-off and is not part of this repository.
     make -j3 ci
 
 This runs what CI runs on every landing: `signoff run --only
-lock,design,bench,mutants,coverage`; the flow from synthesis through global
+lock,design,bench,mutants,coverage`; the flow from synthesis through detailed
 placement with `signoff run --early` on the placed database; the floorplan and
-scan target check with its two bad cases; and the four-state reset check and
-the rate switch check, each with its bad case. On a clean clone it took about
-40 minutes on 8 threads, most of it in timing-driven global placement, which
-is over the 20 minutes aimed at.
+scan target check with its three bad cases; and the four-state reset check and
+the rate switch check, each with its bad case. CI places with
+`PLACE_EFFORT=quick`, a global placement by wirelength alone, since none of
+these checks judges slack or congestion. The setting is part of the stage's
+stamp, so `make signoff` places again in full, and a full placement after a
+quick one gave the same databases byte for byte. A clean clone of commit
+338086f passed `make -j3 ci` in 14.7 minutes beside a running flow.
 
-`make signoff` rebuilds every stage that its inputs require, runs the full
-`signoff run` into `build/signoff/dcs_top`, and then runs the own checks on the
-layout (insertion and skew, cell mix, scan shift, floorplan) and on the RTL
-(reset X, rate switch). A full build from a clean checkout takes about four
-hours on 8 threads, most of it in detailed routing and sign-off.
+## Sign-off
+
+    make signoff
+
+rebuilds every stage that its inputs require, to the GDS, runs the full
+`signoff run` into `build/signoff/dcs_top` (`SIGNOFF_FLAGS` passes `--record`
+or `--release`) and beside it the own checks on the layout (insertion and
+skew, cell mix, scan shift through all chains, floorplan, rate switch on the
+routed netlist with SDF at SS and FF) and on the RTL (reset X, rate switch).
+The ECO stage is part of the chain: one edit pass a mode and corner on
+extracted parasitics, then one detailed route. From a clean checkout the build
+takes about four and a half hours, most of it in global placement, detailed
+routing (twice, with the ECO) and sign-off.
+
+## Hand-off views
+
+    make handoff
+
+writes the views of the signed-off database into `build/handoff/` and checks
+each as it is written (none is committed). `HANDOFF_DB` and `HANDOFF_GDS` name
+another database and GDS. On run 6's database it wrote and checked every view in 14 minutes at `-j3`.
+
+| View | File | How made |
+|---|---|---|
+| Routed database | `dcs_top.odb` | Copy of the final database |
+| GDS | `dcs_top.gds` | Copy of `build/flow/final.gds`; every database instance is found in the top cell |
+| Abstract LEF | `dcs_top.lef` | `write_abstract_lef`, read back and compared pin by pin |
+| Netlist | `dcs_top.v` | `write_verilog` of the database |
+| Simulation netlist | `dcs_top_sim.v` | The netlist without fill, decap and tap cells |
+| SPEF | `dcs_top_{ss,tt,ff}.spef` | One extraction with the platform's rules, which hold a single corner |
+| Liberty | `dcs_top_{func_hi,func_lo}_{ss,tt,ff}.lib` | `write_timing_model`, one corner a session, without port driving cells |
+| SDC | `dcs_top_{func_hi,func_lo,scan_shift}.sdc` | Port delays as the budget plus or minus the mean clock arrival at SS, as numbers |
+| Clock reports | `reports/insertion_*.rpt`, `reports/skew_*.rpt` | `scripts/clock_insertion.tcl` |
+| East pin order | `east_pin_order.txt` | `scripts/pin_order.tcl` |
+| Manifest | `manifest.txt` | SHA-256 of every view |
 
 ## Layout of the repository
 
@@ -110,8 +139,8 @@ hours on 8 threads, most of it in detailed routing and sign-off.
 | `rtl/` | SystemVerilog, one module per file, package `dcs_pkg` |
 | `tb/` | Top-level testbench and reference model |
 | `constraints/` | SDC for `func_hi`, `func_lo` and `scan_shift` |
-| `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `scripts/` | Own checks and the layout picture |
+| `flow/` | ORFS synthesis settings, the own Tcl stages and the hand-off rules |
+| `scripts/` | Own checks, hand-off scripts and the layout picture |
 | `tests/` | Reset and rate switch checks; `tests/cases/` holds their bad inputs |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, review table, east pin order |
@@ -122,20 +151,22 @@ Each stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- Hold at the intake flops behind `res_data`, in `scan_shift` and at FF in the
-  functional modes, and the slew misses on constant nets. The stages `eco`
-  and `eco_hold` are written for them, but the ECO route stops with DRT-1231,
-  and its retry cannot yet read the pin from the log in time.
-- Core clock insertion of 350 to 393 ps against 350 ps. About 138 ps lies
-  ahead of the tree's root, and the gated branches are one clock gate and two
-  buffer levels deeper than the free ones, which the tree pads with delay
-  buffers.
-- The rate switch has been checked on RTL only, without cell delays.
-- Mutant survivors of earlier draws that no port can show: `u_decode.lk_slot[14]` (the history
-  slot kind past EX, where history and rule slots behave alike), and in the
-  reset of `u_coprocessor.op_write`, which the next edge rewrites from
-  stages that are themselves in reset for the specified four cycles.
-- The M7 layer of the grid carries continuous straps where the plan has short
-  landing arrays.
-- `flow/eco.tcl` and `flow/eco_hold.tcl` repeat their net signature, routing
-  and fill code.
+- Setup in `func_hi` at SS, -3.2 ps on 9 endpoints (run 6). The ECO's setup
+  repair saw +0.3 ps on the detailed route, and its route pass, which routes
+  every net again to avoid DRT-1231, moved slack by a few ps. A second ECO
+  round on the final database is the next step.
+- Slew at FF on one scan enable net, 9 pins up to 324.4 ps against 320 (run
+  6). The slew repairs run at SS, where the net stays under the limit.
+- The rate switch phase on the routed netlist: 576.5 ps at SS and 583.2 ps
+  at FF on run 5's netlist, mostly from the rise and fall difference of the
+  NAND that drove the root. Run 6's netlist, with the AO222 select and the
+  root buffer, was not yet measured when this landed.
+- The ECO route removes every wire and routes the block again (1 h 05 min on
+  14 threads), because with the other wires in place the router found no
+  access point for untouched scan enable pins (DRT-1231) in three attempts.
+- Release 1.0 and its clean-checkout `make signoff` and `make handoff` have
+  not been run.
+- A host slot access started while the block is paused with the pipeline
+  held never completes (review row I1); software must not start one then.
+- `tests/rate_switch_gate_tb.sv` repeats parts of `tests/rate_switch_tb.sv`,
+  since Icarus cannot compile the RTL test's queues.
