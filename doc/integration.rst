@@ -68,10 +68,8 @@ The port budgets of section 3 count from the mean clock arrival at the block's r
 so each neighbour balances the clock of its own port registers to that arrival. It is
 measured from the clock pin (for the core clock, the pin of the mode's PLL), midway
 between early and late arrival, over every flop of the tree with the SRAMs left out. The
-figures of run 5 are given in section 10. Run 5 was built with the earlier clock path, in
-which two port buffers (33 ps at SS) preceded each PLL clock gate and an OR stage of
-inverting cells was followed by a separate test mux, so the arrival of the current path
-will be lower. The neighbours take the arrival from the run that is handed off.
+figures of run 6 are given in section 10. The neighbours take the arrival from the run
+that is handed off.
 
 Port budgets
 ============
@@ -138,8 +136,7 @@ channel are constant 0.
 ``doc/east_pin_order.txt`` lists every east pin from north to south with its layer and y
 position. It is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
 database named by ``PIN_DB`` and must be written again from the database that is handed
-off. The committed file was written from the placement of run 3. Its order is that of
-run 5, but its positions differ from run 5's by up to 2.4 um.
+off. The committed file was written from run 6's final database.
 
 Rate switch
 ===========
@@ -212,7 +209,7 @@ tree, transparent while the clock is low) sits where the chain passes into the
 ``core_clk`` flops. It holds the last ``reg_clk`` bit for half a ``scan_clk`` period
 (5 ns), which covers any difference between the two trees. Each flop passes its QN output
 to the next scan input, so a chain of L flops inverts L times, and a chain of odd length
-returns the complement of what was shifted in. The chain lengths of run 5 are given in
+returns the complement of what was shifted in. The chain lengths of run 6 are given in
 section 10. The order of every chain, ``scan_in`` first, is in
 ``build/flow/reports/scan_chains.txt``, which is written with the database that is handed
 off.
@@ -251,93 +248,82 @@ The specification allows the block's own grid 3% of the supply per rail (21 mV),
 the drops of the chip grid and of the block grid add. The analysis is static, in
 ``func_hi``, with the cell power from the activity of the testbench workload and the
 SRAM power from their Liberty models and the configured power of 3 mW per 256x64 and
-2 mW per 256x32 macro. The figures of run 5 are given in section 10.
+2 mW per 256x32 macro. The figures of run 6 are given in section 10.
 
 Hand-off views
 ==============
 
-The views that the flow writes from the routed database are listed below.
+``make handoff`` writes the views below into ``build/handoff/`` from the final database
+and GDS, and checks each as it is written.
 
-==============  ============================================  ======================================
-View            File                                          Notes
-==============  ============================================  ======================================
-Layout          ``build/flow/final.gds``                      The SRAMs are empty cells, and their
-                                                              layout is merged at chip level
-Placement       ``build/flow/final.def``,
-                ``build/flow/final.odb``
-Netlist         ``build/flow/final.v``                        Scan chains stitched
-Parasitics      ``build/flow/spef/final-MODE-CORNER.spef``    Written by ``make backend-reports``,
-                                                              one set of RC rules for both corners
-Constraints     ``constraints/func_hi.sdc``, ``func_lo.sdc``  Port delays against the mean arrival
-                and ``scan_shift.sdc``                        of the layout
-Scan chains     ``build/flow/reports/scan_chains.txt``        Flop order and lockup position
-East pin order  ``doc/east_pin_order.txt``                    Section 4
-==============  ============================================  ======================================
+==================  ==============================================  ==================================
+View                File                                            Notes
+==================  ==============================================  ==================================
+Layout              ``dcs_top.gds``                                 The SRAMs are empty cells, and
+                                                                    their layout is merged at chip
+                                                                    level
+Database            ``dcs_top.odb``
+Abstract            ``dcs_top.lef``                                 ``write_abstract_lef``
+Netlists            ``dcs_top.v``, ``dcs_top_sim.v``                Scan chains stitched. The second
+                                                                    leaves out fill, decap and taps
+Parasitics          ``dcs_top_ss.spef``, ``_tt``, ``_ff``           One set of RC rules for every
+                                                                    corner
+Timing models       ``dcs_top_MODE_CORNER.lib``                     ``func_hi`` and ``func_lo`` at SS,
+                                                                    TT and FF, one corner a session,
+                                                                    without port driving cells
+Constraints         ``dcs_top_MODE.sdc``                            Port delays as numbers against the
+                                                                    mean arrival at SS
+Clock reports       ``reports/insertion_MODE.rpt``,                 Section 2
+                    ``reports/skew_MODE.rpt``
+East pin order      ``east_pin_order.txt``                          Section 4
+==================  ==============================================  ==================================
 
-The flow writes no LEF abstract and no Liberty timing model of the block.
+The scan chain order is in ``build/flow/reports/scan_chains.txt``.
 
-Status of run 5
+Status of run 6
 ===============
 
-Run 5 is the routed database of the RTL of commit de4de3d and the back end of commit
-4e4a064, with the earlier clock path described in section 2. Its figures that chip
-integration uses are listed below.
+Run 6 is the routed database of commit e310cba with the ECO route pass of commit
+c9b7d64, built with the clock path of section 2. Its figures that chip integration uses
+are listed below.
 
 =========================================  ================================================  ============================
-Quantity                                   Run 5                                             Measured by
+Quantity                                   Run 6                                             Measured by
 =========================================  ================================================  ============================
-Mean ``core_clk`` arrival, ``func_hi``     346.6 ps at SS, 264.7 at TT, 222.0 at FF          ``signoff`` clocks
-Mean ``core_clk`` arrival, ``func_lo``     341.8 ps at SS, 261.1 at TT, 219.0 at FF          ``signoff`` clocks
-Mean ``reg_clk`` arrival                   142.7 ps at SS, 110.7 at TT, 94.8 at FF           ``signoff`` clocks
-Mean ``scan_clk`` arrival, ``scan_shift``  287.0 ps at SS, 220.6 at TT, 185.4 at FF          ``signoff`` clocks
-Port registers from the mean, SS           14.8 ps (``core_clk``), 5.2 ps (``reg_clk``)      ``signoff`` clocks
-Insertion to flop or SRAM, late at SS      354.3 to 393.1 ps (mean 376.7) in ``func_hi``,    ``make check-insertion``
-                                           349.8 to 388.6 ps (mean 372.2) in ``func_lo``
-Insertion, pin to tree root, SS            138.5 ps in ``func_hi``, 134.0 ps in ``func_lo``  ``make check-insertion``
-Skew within ``core_clk``                   38.8 ps in both modes                             ``make check-insertion``
-Mean insertion difference of modes         4.5 ps                                            ``make check-insertion``
-Worst setup slack                          +10.3 ps (``func_hi``, SS)                        ``signoff``
+Mean ``core_clk`` arrival, ``func_hi``     282.9 ps at SS, 221.5 at TT, 189.7 at FF          ``signoff`` clocks
+Mean ``core_clk`` arrival, ``func_lo``     281.2 ps at SS, 220.1 at TT, 188.5 at FF          ``signoff`` clocks
+Mean ``reg_clk`` arrival                   138.4 ps at SS, 107.7 at TT, 92.2 at FF           ``signoff`` clocks
+Mean ``scan_clk`` arrival, ``scan_shift``  279.9 ps at SS, 220.1 at TT, 188.8 at FF          ``signoff`` clocks
+Insertion to flop or SRAM, late at SS      285.6 to 334.3 ps (mean 306.4) in ``func_hi``,    ``make check-insertion``
+                                           283.5 to 332.2 ps (mean 304.3) in ``func_lo``
+Insertion, pin to select output, SS        55.7 ps in ``func_hi``, 53.6 ps in ``func_lo``    ``make check-insertion``
+Skew within ``core_clk``                   48.7 ps in both modes                             ``make check-insertion``
+Mean insertion difference of modes         2.1 ps                                            ``make check-insertion``
+Worst setup slack                          -3.2 ps (``func_hi``, SS)                         ``signoff``
+Worst hold slack                           +0.9 ps (``scan_shift``, FF)                      ``signoff``
 Core rows                                  146.34 x 190.08 um from (2.052, 2.160) um         Routed database
-East pins                                  ``evt_valid[0]`` at y = 192.144 um to             ``scripts/pin_order.tcl``
-                                           ``evt_data[511]`` at y = 20.368 um
-M9 straps                                  VSS at x = 4.05 + 10.8k um,                       ``scripts/bump_sources.tcl``
-                                           VDD at x = 9.45 + 10.8k um
 Scan chains                                889 flops in chains 0 to 6, 886 in chain 7,       ``scan_stitch``,
                                            106 ``reg_clk`` flops ahead of the lockup         ``make check-scan-shift``
                                            latch, every chain shifts a pattern through
-Power, workload in ``func_hi`` at TT       75.2 mW, 61.0 mW of it in the SRAMs               ``signoff`` power
-Static IR drop                             1.40% (9.76 mV) on VDD,                           ``signoff`` ir
-                                           1.27% (8.88 mV) on VSS
+Power, workload in ``func_hi`` at TT       75.1 mW, 61.1 mW of it in the SRAMs               ``signoff`` power
+Static IR drop                             1.39% (9.7 mV)                                    ``signoff`` ir
 =========================================  ================================================  ============================
 
-The block is not signed off. The recorded sign-off of run 5 ended in SIGNOFF OPEN with
-26 check groups passed and the slack and electrical groups open. The open items and what
-they mean for integration are listed below.
+The block is not signed off. The recorded sign-off of run 6 ended in SIGNOFF FAIL with
+25 check groups passed. The open items and what they mean for integration are listed
+below.
 
 =========================  ===============================================  ==================================
-Item                       Run 5                                            For integration
+Item                       Run 6                                            For integration
 =========================  ===============================================  ==================================
-Hold, functional modes     -3.9 ps at FF (9 endpoints), -2.0 ps at TT,      ``res_data`` needs 3.9 ps of hold
-                           ``res_data[30]`` into ``u_intake.in_data[30]``   beyond the 30 ps minimum of
-                                                                            section 3
-Hold, ``scan_shift``       -46.3 ps at SS, -44.1 at TT, -42.1 at FF         ``res_data`` needs 46.3 ps of hold
-                           (67 to 74 endpoints), ``res_data`` into the      beyond the budget of section 3
-                           intake flops
-Slew over 320 ps           52 pins at SS, 40 at TT, 67 at FF. Worst 426 ps  Every affected net is constant
-                           on a net held constant by ``scan_mode``, and     in operation
-                           388 ps at the 26 buffers of the constant event
-                           bits behind one tie cell
-Core clock insertion       Up to 393.1 ps against the specification's       The mean arrival will change
-                           350 ps                                           with the next run
-Rate switch phase          588.235 ps on the RTL without cell delays        Not measured on the netlist
-                           (``make check-rate-switch``)                     with SDF at SS and FF
-Timing repair after route  The ECO route stopped with DRT-1231, and the     The hold and slew figures above
-                           GDS was made from the detailed route as it       are those of the unrepaired
-                           stood                                            route
+Setup, ``func_hi`` at SS   -3.2 ps on 9 endpoints inside the block          None at the ports, whose budgets
+                                                                            are met
+Slew over 320 ps at FF     9 pins up to 324.4 ps on one scan enable net     None in operation, since the net
+                                                                            is constant outside test
+Rate switch phase          576.5 ps at SS and 583.2 ps at FF on run 5's     The core clock's high phase may
+                           netlist against 588 ps. Run 6's netlist was      be shorter than the PLL's by up to
+                           not measured                                     12 ps
 Capture mode               Not constrained                                  Capture at 100 MHz is untimed
-IR feed points             The sign-off configuration places the bump       The drop figures rest on a
-                           lattice origin at (12, 8) um, while the script   lattice 1 to 2 um off the
-                           gives (13, 10) um on run 5's database            script's
 Checks of limited scope    DRC ran on 64 of the die's 320 windows. LVS      Chip-level DRC and LVS must
                            traced metal to cell pins without device         cover the block
                            extraction. Equivalence compared only with
