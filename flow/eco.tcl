@@ -5,11 +5,12 @@
 
 # Run once for each pass in ECO_PASS order (see backend.mk). An edit pass
 # extracts the database, times its mode and corner, and leaves the database
-# as it is when nothing misses. Otherwise it repairs, legalizes the new
-# cells, fills again and removes the wires of the nets to route again. The
-# route pass then routes them all in one detailed route. Nets that an earlier
-# pass left without wires have no parasitics in a later one, which makes
-# their paths faster, so hold is judged on the safe side there.
+# as it is when nothing is under its margin. Otherwise it repairs, legalizes
+# the new cells, fills again and removes the wires of the nets whose pins
+# changed. The route pass then removes every wire and routes the block again
+# on its guides. Nets that an earlier pass left without wires have no wire
+# parasitics in a later one, which makes their paths faster, so hold is
+# judged on the safe side there.
 
 source flow/kit.tcl
 source flow/backend.tcl
@@ -106,19 +107,82 @@ report_corner_slack "eco $pass, before"
 # Misses
 # ----------------------------------------------------------------------------
 
-# Setup and the electrical limits are repaired at SS in func_hi alone, hold
-# in every pass
+# Setup is repaired at SS in func_hi, slew in both func_hi passes, hold in
+# every pass, each to a margin. The route pass reroutes the whole block,
+# which moved setup by -3.5 ps and scan_shift hold at FF by -4.1 ps in run 6
+# (+0.3 to -3.2 ps, and +5 to +0.9 ps), and the hold passes after the setup
+# pass add delay cells that the SS corner does not see, so setup is repaired
+# to 15 ps and hold to 10 ps. Slew at FF exceeded the limit on a scan enable
+# net that stayed under it at SS (324.4 against 319.1 ps), so both corners
+# are repaired to 10% under the limit.
+set setup_margin 15.0
+set hold_margin  10.0
+set slew_share   0.9
 set repair_setup [expr {$pass eq "func_hi-slow"}]
+set repair_slew  [expr {$mode eq "func_hi"}]
+
+# The slew limit is the cell libraries' default_max_transition (320 ps); no
+# constraint file sets one.
+set slew_limit 320.0
+
+# Load pins whose slew on the extracted parasitics is over a share of the
+# limit, by net. The share is set as a design limit for the report and the
+# library limit is set back after it. Every line of the report is either
+# known text or a pin row; anything else stops the pass.
+proc slew_pins_over {share} {
+  global slew_limit
+  set_max_transition [expr {$slew_limit * $share}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set report [sta::redirect_string_end]
+  set_max_transition $slew_limit [current_design]
+  set by_net {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line] ||
+        [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    # Bus brackets in instance names are escaped for the pattern match
+    if {![string match {*\\\[*} $name]} {
+      set name [string map {\[ \\\[ \] \\\]} $name]
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "eco: slew report pin $name matches [llength $pin] pins"
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    # A clock net is left to the tree and reported
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: clock pin $name over [expr {$share * 100}]% of the slew limit, left alone"
+      continue
+    }
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  return $by_net
+}
+
 set setup_slack  [sta::worst_slack_cmd max]
 set hold_slack   [sta::worst_slack_cmd min]
 set slew_misses  [sta::max_slew_violation_count]
 set cap_misses   [sta::max_capacitance_violation_count]
-puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  $pass [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses]
+set slew_nets    {}
+if {$repair_slew} {
+  set slew_nets [slew_pins_over $slew_share]
+}
+puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d nets with loads over %.0f%% of the slew limit" \
+  $pass [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses \
+  [dict size $slew_nets] [expr {$slew_share * 100}]]
 
-set misses [expr {$hold_slack < 0}]
+set misses [expr {$hold_slack * 1e12 < $hold_margin || [dict size $slew_nets] > 0}]
 if {$repair_setup} {
-  set misses [expr {$misses || $setup_slack < 0 || $slew_misses > 0 || $cap_misses > 0}]
+  set misses [expr {$misses || $setup_slack * 1e12 < $setup_margin || $slew_misses > 0 || $cap_misses > 0}]
 }
 if {!$misses} {
   puts "eco $pass: nothing to repair"
@@ -130,8 +194,15 @@ if {!$misses} {
 # Edits
 # ============================================================================
 
-# Each net's pins and their cells' masters and places, to find the nets and
-# cells that the edits change
+# A master without its threshold flavour: the L, R and SL cells of one size
+# share their layout, so a swap between them leaves the wires valid.
+proc master_footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
+# Each net's pins and their cells' footprints and places, to find the nets
+# whose wires an edit invalidates, and the cells that the edits change
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -141,7 +212,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [master_footprint $inst] \
                          [$inst getLocation] [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
@@ -152,7 +223,7 @@ proc net_signatures {} {
 proc cell_signatures {} {
   set signatures {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set signatures [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set signatures [$inst getName] [list [master_footprint $inst] [$inst getLocation] [$inst getOrient]]
   }
   return $signatures
 }
@@ -166,12 +237,46 @@ set cells_before [cell_signatures]
 
 global_route -start_incremental
 
+# Loads over the share of the slew limit move behind a new buffer at their
+# centroid, one buffer a net. repair_design sizes its buffers on wire load
+# models here (EST-0027, no estimated parasitics), and left run 6's scan
+# enable net of 76 loads behind a BUFx24 over the limit at FF; the report of
+# the extracted parasitics finds it.
+proc split_slew_loads {prefix nets} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name pins} $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_R -location $location \
+      -buffer_name ${prefix}_slew_$count -net_name ${prefix}_slew_net_$count
+    puts [format "eco: %d loads of %s behind %s_slew_%d at (%.2f, %.2f) um" \
+      [llength $pins] $net_name $prefix $count {*}$location]
+    incr count
+  }
+  return $count
+}
+
+# The loads are split first, on the nets that the report found; the tie
+# split and repair_test_nets change nets after it.
+if {$repair_slew} {
+  split_slew_loads eco_$mode-$corner $slew_nets
+}
 if {$repair_setup} {
   split_tie_nets eco
   repair_test_nets 0
-  repair_timing -setup -setup_margin 0 -max_passes 5 -skip_last_gasp
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # ----------------------------------------------------------------------------
 # Room for the new cells
@@ -229,62 +334,33 @@ place_fill
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# Every net whose pins changed loses its wires, and so does every net of a
-# cell within half a micron of a new or changed cell in its row, whose pin
-# access the new neighbour changes.
-set changed {}
-dict for {name signature} [cell_signatures] {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
-    set inst [$block findInst $name]
-    if {![is_fill $inst]} {
-      lappend changed $inst
-    }
-  }
-}
-
-set rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-
-set reach      [expr {$dbu / 2}]
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry xmin xmax other
-    if {$xmax >= [$box xMin] - $reach && $xmin <= [$box xMax] + $reach && $other ne $inst} {
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-
+# Every net whose pins changed loses its wires. The wires of their
+# neighbours' nets stay: the route pass reroutes every net anyway, and a
+# clock net without wires would time the later passes with a false skew
+# (a trial of these passes on run 6's routed database: four core_clk_regs
+# nets lost their wires as neighbours, and the FF pass then saw -19.6 ps of
+# hold on 144 endpoints and added 148 buffers for it).
 set to_route {}
 dict for {name pins} [net_signatures] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set to_route $name 1
+    lappend to_route $name
   }
 }
-set touched [dict size $to_route]
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set to_route [$net getName] 1
+set changed 0
+dict for {name signature} [cell_signatures] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
+    if {![is_fill [$block findInst $name]]} {
+      incr changed
     }
   }
 }
-foreach name [dict keys $to_route] {
+foreach name $to_route {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts [format "eco %s: %d cells new or changed, %d neighbours, %d nets changed, %d nets to route again" \
-  $pass [llength $changed] [dict size $neighbours] $touched [dict size $to_route]]
+puts [format "eco %s: %d cells new or changed, %d nets to route again" $pass $changed [llength $to_route]]
 
 global_route -end_incremental
 write_db $output
