@@ -410,6 +410,30 @@ cell. Both PLL legs pass the same kind of input pair of that cell. The loss is m
 the netlist with SDF at SS and FF, and a phase under 588 ps is reported as a miss with its
 figure.
 
+The select is one ``AO222x2`` cell rather than a pair of matched inverting stages, because
+it puts one cell between the clock gates and the root. ``make duty-study`` times the
+clock gate and candidate select stages alone in OpenSTA on the kit's Liberty, with a 20 ps
+edge at the PLL pin and the root buffer's pin plus 2 fF as load, and gives the loss
+(rise delay minus fall delay, in magnitude) listed below in ps.
+
+=============================================  =======  =======  =================  ===========
+Clock gate and select                          SS       FF       Worst, load ±20%   50 ps edge
+=============================================  =======  =======  =================  ===========
+``ICGx1`` and ``AO222x2`` (as built)           7.405    3.299    7.513              10.125
+``ICGx1`` and ``OR2x2``                        3.443    1.881    3.650              6.323
+``ICGx1``, ``INVx2`` and ``INVx2``             0.648    1.000    1.078              3.504
+``ICGx1``, ``NAND2x1p5`` and ``NAND2x1p5``     0.904    0.836    1.399              3.462
+``ICGx2``, ``NOR2x1p5`` and ``INVx3``          0.024    0.072    0.184              2.792
+=============================================  =======  =======  =================  ===========
+
+Matched inverting pairs cut the loss to about 1 ps. Of 113,040 combinations of gate size,
+pair sizes, flavours and added load, 281 stay under 0.235 ps at both corners with the
+nominal edge, and the last row is the best of them over a ±20% load. Every one of them
+loses more than 2 ps with a 50 ps edge at the PLL pin, because the clock gate's own rise
+and fall delays depend on the input edge. The floor can therefore be met only with the
+PLL edge at the block pin held to within a few ps of the value the pair was tuned for,
+which the chip does not specify. The study leaves out wires and variation.
+
 Resets
 ======
 

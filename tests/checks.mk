@@ -20,3 +20,16 @@ check-xreset-bad:
 
 check-rate-switch-bad:
 	@tests/expect_failure.sh tests/check_rate_switch.sh tests/cases/rate_switch_unsafe_mux.patch
+
+# ----------------------------------------------------------------------------
+# Duty loss of select structures
+# ----------------------------------------------------------------------------
+
+# A timing study, not a check: rise and fall delay from the PLL pin through a
+# clock gate and candidate select cells at SS and FF, written to
+# build/duty_study/reports/tables.md.
+.PHONY: duty-study
+
+duty-study:
+	rm -rf build/duty_study
+	tests/duty_study/run_study.sh build/duty_study

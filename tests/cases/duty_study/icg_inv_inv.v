@@ -1,0 +1,13 @@
+// ============================================================================
+// icg_inv_inv.v
+// Gated PLL clock through inverter pair
+// ============================================================================
+module icg_inv_inv (pll_a_clk, icg_enable, icg_test, clk_out);
+  input  pll_a_clk, icg_enable, icg_test;
+  output clk_out;
+  wire   gclk_a, stage1_out;
+
+  ICGx1_ASAP7_75t_SL u_icg (.CLK(pll_a_clk), .ENA(icg_enable), .SE(icg_test), .GCLK(gclk_a));
+  INVx2_ASAP7_75t_SL u_stage1 (.A(gclk_a), .Y(stage1_out));
+  INVx2_ASAP7_75t_SL u_stage2 (.A(stage1_out), .Y(clk_out));
+endmodule
