@@ -282,13 +282,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # Room for the new cells
 # ----------------------------------------------------------------------------
 
-# Fill and decap cells are taken out only within 3 um and one row of a new
-# or resized cell, and put back after legalizing. The routed database was
-# routed around its fill: with every fill cell removed (run 5), the router
-# found no access point for a scan enable pin beside removed decaps, on a
-# net that no edit had touched (DRT-1231).
-set dbu    [$block getDbUnitsPerMicron]
-set reach  [expr {3 * $dbu}]
+# Fill and decap cells are taken out only near a new or resized cell, and put
+# back after legalizing. The routed database was routed around its fill:
+# with every fill cell removed (run 5), the router found no access point for
+# a scan enable pin beside removed decaps, on a net that no edit had touched
+# (DRT-1231). The reach starts at 3 um and one row and doubles while
+# legalizing fails: run 7's hold buffers at FF in scan_shift stacked up at
+# the host port flops, and 9 of 90 found no site within 3 um.
+set dbu        [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set edited {}
 dict for {name signature} [cell_signatures] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
@@ -296,37 +298,53 @@ dict for {name signature} [cell_signatures] {
   }
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set cleared 0
-foreach inst [$block getInsts] {
-  if {![is_fill $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach cell $edited {
-    set area [$cell getBBox]
-    if {[$box xMax] >= [$area xMin] - $reach && [$box xMin] <= [$area xMax] + $reach &&
-        [$box yMax] >= [$area yMin] - $row_height && [$box yMin] <= [$area yMax] + $row_height} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
+proc clear_fill {edited reach rows} {
+  global row_height
+  set cleared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_fill $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach cell $edited {
+      set area [$cell getBBox]
+      if {[$box xMax] >= [$area xMin] - $reach && [$box xMin] <= [$area xMax] + $reach &&
+          [$box yMax] >= [$area yMin] - $rows * $row_height &&
+          [$box yMin] <= [$area yMax] + $rows * $row_height} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
     }
   }
+  return $cleared
 }
-puts "eco $pass: [llength $edited] cells new or resized, $cleared fill cells taken out around them"
 
 # Cells that are already placed, fill included, stay where they are; only
 # new and resized cells are legalized
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited $inst] < 0} {
-    $inst setPlacementStatus LOCKED
+set legal 0
+foreach {reach_um rows} {3 1  6 2  12 4  24 8} {
+  set cleared [clear_fill $edited [expr {$reach_um * $dbu}] $rows]
+  puts "eco $pass: [llength $edited] cells new or resized, $cleared fill cells taken out within $reach_um um and $rows rows"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
   }
+  set failed [catch {detailed_placement} message]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {!$failed} {
+    set legal 1
+    break
+  }
+  puts "eco $pass: legalizing failed within $reach_um um ($message)"
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+if {!$legal} {
+  error "eco $pass: new cells could not be legalized"
 }
 place_fill
 
