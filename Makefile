@@ -51,8 +51,8 @@ export PLACE_EFFORT := full
 # of them changes, so a stage reruns on new content and never on a new date.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
+	 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
@@ -76,8 +76,8 @@ detail_place: $(FLOW)/detail_place.odb
 # The command-line settings of synthesis, kept as content
 $(FLOW)/synth.settings: FORCE
 	@mkdir -p $(@D)
-	@echo 'DONT_USE_CELLS=$(DONT_USE_CELLS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo 'DONT_USE_CELLS=$(DONT_USE_CELLS)' > $@.$$$$ && \
+	 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW)/synth.stamp: $(RTL) flow/config.mk $(FLOW)/synth.settings FORCE
 	$(stamp)
@@ -100,8 +100,8 @@ $(FLOW)/scan.stamp: $(FLOW)/power_grid.odb flow/scan.tcl FORCE
 # The command-line settings of global placement, kept as content
 $(FLOW)/global_place.settings: FORCE
 	@mkdir -p $(@D)
-	@echo 'PLACE_EFFORT=$(PLACE_EFFORT)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo 'PLACE_EFFORT=$(PLACE_EFFORT)' > $@.$$$$ && \
+	 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW)/global_place.stamp: $(FLOW)/scan.odb flow/global_place.tcl $(KIT) $(SDC) \
                             $(FLOW)/global_place.settings FORCE

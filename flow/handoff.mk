@@ -55,8 +55,8 @@ clean-handoff:
 define handoff_source
 	@mkdir -p $(@D)/logs
 	@test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$ && \
+	 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(HANDOFF_DIR)/db.stamp: FORCE

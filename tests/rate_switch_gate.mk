@@ -30,16 +30,16 @@ RSG_SIM      := tests/rate_switch_gate.sh tests/rate_switch_gate_prep.sh \
 .PHONY: check-rate-switch-gate check-rate-switch-gate-bad rsg-force
 rsg-force:
 
-# The database and netlist in use, with their sizes and dates, rewritten only
-# when they change, so that the SDF follows a new or another RSG_DB. The
+# The database and netlist in use, with their SHA-256, rewritten only when
+# their content changes, so that the SDF follows a new or another RSG_DB. The
 # database is no prerequisite of its own: its rule in the root Makefile
 # would run the whole flow whenever the RTL has moved on since that run.
 $(RSG_OUT)/source.txt: rsg-force
 	@mkdir -p $(@D)
 	@test -s $(RSG_DB) || { echo "rate_switch_gate: no database $(RSG_DB)"; exit 1; }
 	@test -s $(RSG_NETLIST) || { echo "rate_switch_gate: no netlist $(RSG_NETLIST)"; exit 1; }
-	@stat -L -c '%n %s %Y' $(abspath $(RSG_DB)) $(abspath $(RSG_NETLIST)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(abspath $(RSG_DB)) $(abspath $(RSG_NETLIST)) > $@.$$$$ && \
+	 if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # One corner per OpenROAD session; the states file comes with the SDF
 $(RSG_OUT)/sdf/%.sdf: $(RSG_OUT)/source.txt scripts/write_sdf.tcl scripts/typical_liberty.tcl \
