@@ -61,6 +61,7 @@ function plain(name) {
   gsub(/\./, "__", name)
   gsub(/[][]/, "_", name)
   gsub(/\$/, "_S", name)
+  gsub(/[^A-Za-z0-9_]/, "_", name)
   return name
 }'
 
