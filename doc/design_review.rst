@@ -33,7 +33,7 @@ The findings of the first review are listed below.
    "R12", "A hand-built trunk left gated branches unbalanced, with 84 ps of skew against 80.", "serious", "The tree is built from the mux output with M5 wire estimates, gated and free branches together.", "``make check-insertion`` on routed run 6: 48.7 ps in both modes (run 5: 38.8 ps)"
    "R13", "At 12 entries the window flops and selects fill 67% of a 30 um queue strip.", "serious", "The queue strip is 41 um wide for 12 entries at about 55%.", "``make floorplan-report`` on run 5: 48.9% in the queue strip at 6 entries, and the placement picture"
    "M1", "A rewrite by tag is ambiguous when two pending entries share the tag.", "minor", "The earliest entry of the tag is taken.", "``test=rewrite``"
-   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``make check-rate-switch-gate``: run 5's netlist gave 576.5 ps at SS and 583.2 ps at FF, open in ``signoff/pending``"
+   "M2", "The half period of pll_a is 588.24 ps, which leaves 0.24 ps for duty loss in the mux cells.", "minor", "The loss is measured on the netlist with SDF at SS and FF, and a short phase is listed as a miss.", "``make check-rate-switch-gate``: run 7's netlist gave 581.1 ps at SS and 585.7 ps at FF (run 5: 576.5 and 583.2 ps). ``make duty-study`` puts 7.4 ps at SS in the clock gate and select and about 1 ps in matched inverting pairs, which were not built. Open in ``signoff/pending``"
    "M3", "M6 and M8 both run horizontally, so unrelated pitches leave M8 straps unconnected.", "minor", "Each M8 strap lies over an M6 strap, joined by M7 landing arrays with gaps for M7 signals.", "Grid check and IR drop of ``signoff``. M7 carries continuous straps in place of landing arrays, since global routing uses under 2% of M7 (specification, power grid)"
 
 Second review of the plan
@@ -77,8 +77,11 @@ Faults found while implementing and closing the design are listed below with the
 
    "I1", "The block is paused with a window full and the pipeline held. Dispatch is stopped, so the hold never releases, a host slot access waits for ever, and the register port carries no further access, not even the write that clears PAUSE. Only a core reset ends it.", "serious", "None in the RTL, which is frozen. Software starts a slot access while paused only after STATUS reads HOLD at 0 (interface document, requests that meet).", "Found by reading the RTL against the specification. No test drives it"
    "I2", "In ``scan_shift`` the flow held ``scan_enable`` by case analysis, so the stage clock gates passed no clock in the flow's timer, and hold repair never saw the registers behind them. Sign-off timed them and failed the intake flops by 46 ps (run 5).", "serious", "The flow holds the scan flops' enables at 1 instead of the port, which leaves the clock gates free.", "Hold passes of run 6 in ``scan_shift`` at global route, and sign-off of run 6"
-   "I3", "The ECO removed every fill and decap cell before its edits, and its detailed route stopped at a scan enable pin without an access point (DRT-1231) on a net that no edit had touched, twice in run 5.", "serious", "Fill is removed only within 3 um and one row of a new or resized cell and put back before routing, and the nets of the cells beside each new cell are routed again.", "ECO run of run 6 (``runs/``)"
+   "I3", "The ECO removed every fill and decap cell before its edits, and its detailed route stopped at a scan enable pin without an access point (DRT-1231) on a net that no edit had touched, twice in run 5.", "serious", "Fill is removed only near a new or resized cell and put back before routing. The route still stopped at an untouched pin in run 6, so the ECO's route pass removes every wire and routes the block again on its guides.", "ECO route of runs 6 and 7 (``runs/``)"
    "I4", "The core clock took 138 ps from the PLL pin to the root of the tree (two port buffers, ICG, OR stage and two-level test mux), and its insertion missed 350 ps by 43 ps (run 5).", "serious", "PLL ports drive their gates directly, one AO222 cell selects the clock, and a BUFx16f beside it drives the trunk.", "``make check-insertion`` on run 6"
+   "I5", "The ECO's setup pass left 0.3 ps, and the route pass, which routes every net again, moved setup at SS by -3.5 ps and ``scan_shift`` hold at FF by -4.1 ps, so run 6 failed setup by 3.2 ps.", "serious", "The ECO repairs setup to 15 ps and hold to 10 ps before its route.", "Run 7: +19.6 ps setup at SS and +3.6 ps hold at FF after the route"
+   "I6", "Hold buffers of the ECO's ``scan_shift`` pass at FF stacked at the host port flops, and 9 of 90 found no site in the fill taken out within 3 um (DPL-0036, run 7).", "moderate", "The fill taken out widens, doubling its reach, while legalizing fails.", "Run 7's ECO: all 90 placed within 12 um"
+   "I7", "The ECO moved one far load of a scan enable net behind a buffer placed on that load, so the long wire stayed on the driver's side and ends at the larger buffer pin, at 331.7 ps at FF against 320 (run 7). Later passes see the changed net without wires, and nothing times slew after the route pass.", "moderate", "None yet: the split belongs near the middle of the wire, and the route pass needs a slew check after it. Listed in ``signoff/pending``.", "``signoff`` electrical, run 7 (open)"
 
 Mutant survivors
 ================

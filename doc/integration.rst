@@ -68,7 +68,7 @@ The port budgets of section 3 count from the mean clock arrival at the block's r
 so each neighbour balances the clock of its own port registers to that arrival. It is
 measured from the clock pin (for the core clock, the pin of the mode's PLL), midway
 between early and late arrival, over every flop of the tree with the SRAMs left out. The
-figures of run 6 are given in section 10. The neighbours take the arrival from the run
+figures of run 7 are given in section 10. The neighbours take the arrival from the run
 that is handed off.
 
 Port budgets
@@ -136,7 +136,7 @@ channel are constant 0.
 ``doc/east_pin_order.txt`` lists every east pin from north to south with its layer and y
 position. It is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
 database named by ``PIN_DB`` and must be written again from the database that is handed
-off. The committed file was written from run 6's final database.
+off. The committed file was written from run 7's final database and equals run 6's.
 
 Rate switch
 ===========
@@ -155,7 +155,8 @@ selects change in step 2.
 Both PLL clocks must run from step 2 to the end of step 3. The select synchronizers stop
 the old source within 3 of its cycles and start the new one within 3 of its own, so the
 core clock stops for at most 6 cycles of the slower clock. It must restart without a phase
-under 588 ps at the select output, which has been checked on the RTL only (section 10).
+under 588 ps at the select output. The RTL meets this, and the routed netlist misses it
+in steady ``pll_a`` as well as across the switches (section 10).
 No port carries a transfer while the block is paused, so the order in which the blocks
 switch does not matter. A register access waits while the core clock stops and is not
 lost. When TIME is loaded, entries whose time falls within the pause issue after it with
@@ -209,7 +210,7 @@ tree, transparent while the clock is low) sits where the chain passes into the
 ``core_clk`` flops. It holds the last ``reg_clk`` bit for half a ``scan_clk`` period
 (5 ns), which covers any difference between the two trees. Each flop passes its QN output
 to the next scan input, so a chain of L flops inverts L times, and a chain of odd length
-returns the complement of what was shifted in. The chain lengths of run 6 are given in
+returns the complement of what was shifted in. The chain lengths of run 7 are given in
 section 10. The order of every chain, ``scan_in`` first, is in
 ``build/flow/reports/scan_chains.txt``, which is written with the database that is handed
 off.
@@ -248,7 +249,7 @@ The specification allows the block's own grid 3% of the supply per rail (21 mV),
 the drops of the chip grid and of the block grid add. The analysis is static, in
 ``func_hi``, with the cell power from the activity of the testbench workload and the
 SRAM power from their Liberty models and the configured power of 3 mW per 256x64 and
-2 mW per 256x32 macro. The figures of run 6 are given in section 10.
+2 mW per 256x32 macro. The figures of run 7 are given in section 10.
 
 Hand-off views
 ==============
@@ -280,27 +281,27 @@ East pin order      ``east_pin_order.txt``                          Section 4
 
 The scan chain order is in ``build/flow/reports/scan_chains.txt``.
 
-Status of run 6
+Status of run 7
 ===============
 
-Run 6 is the routed database of commit e310cba with the ECO route pass of commit
-c9b7d64, built with the clock path of section 2. Its figures that chip integration uses
-are listed below.
+Run 7 is the routed database of commit e310cba with the ECO of commits b1d9781 and
+5585866, built with the clock path of section 2 from a clean checkout. Its figures that
+chip integration uses are listed below.
 
 =========================================  ================================================  ============================
-Quantity                                   Run 6                                             Measured by
+Quantity                                   Run 7                                             Measured by
 =========================================  ================================================  ============================
-Mean ``core_clk`` arrival, ``func_hi``     282.9 ps at SS, 221.5 at TT, 189.7 at FF          ``signoff`` clocks
-Mean ``core_clk`` arrival, ``func_lo``     281.2 ps at SS, 220.1 at TT, 188.5 at FF          ``signoff`` clocks
-Mean ``reg_clk`` arrival                   138.4 ps at SS, 107.7 at TT, 92.2 at FF           ``signoff`` clocks
-Mean ``scan_clk`` arrival, ``scan_shift``  279.9 ps at SS, 220.1 at TT, 188.8 at FF          ``signoff`` clocks
-Insertion to flop or SRAM, late at SS      285.6 to 334.3 ps (mean 306.4) in ``func_hi``,    ``make check-insertion``
-                                           283.5 to 332.2 ps (mean 304.3) in ``func_lo``
+Mean ``core_clk`` arrival, ``func_hi``     282.6 ps at SS, 221.2 at TT, 189.4 at FF          ``signoff`` clocks
+Mean ``core_clk`` arrival, ``func_lo``     280.9 ps at SS, 219.8 at TT, 188.2 at FF          ``signoff`` clocks
+Mean ``reg_clk`` arrival                   138.7 ps at SS, 107.9 at TT, 92.4 at FF           ``signoff`` clocks
+Mean ``scan_clk`` arrival, ``scan_shift``  279.6 ps at SS, 219.8 at TT, 188.5 at FF          ``signoff`` clocks
+Insertion to flop or SRAM, late at SS      284.6 to 334.2 ps (mean 306.0) in ``func_hi``,    ``make check-insertion``
+                                           282.4 to 332.1 ps (mean 303.9) in ``func_lo``
 Insertion, pin to select output, SS        55.7 ps in ``func_hi``, 53.6 ps in ``func_lo``    ``make check-insertion``
-Skew within ``core_clk``                   48.7 ps in both modes                             ``make check-insertion``
+Skew within ``core_clk``                   49.7 ps in both modes                             ``make check-insertion``
 Mean insertion difference of modes         2.1 ps                                            ``make check-insertion``
-Worst setup slack                          -3.2 ps (``func_hi``, SS)                         ``signoff``
-Worst hold slack                           +0.9 ps (``scan_shift``, FF)                      ``signoff``
+Worst setup slack                          +19.6 ps (``func_hi``, SS)                        ``signoff``
+Worst hold slack                           +3.6 ps (``scan_shift``, FF)                      ``signoff``
 Core rows                                  146.34 x 190.08 um from (2.052, 2.160) um         Routed database
 Scan chains                                889 flops in chains 0 to 6, 886 in chain 7,       ``scan_stitch``,
                                            106 ``reg_clk`` flops ahead of the lockup         ``make check-scan-shift``
@@ -309,20 +310,19 @@ Power, workload in ``func_hi`` at TT       75.1 mW, 61.1 mW of it in the SRAMs  
 Static IR drop                             1.39% (9.7 mV)                                    ``signoff`` ir
 =========================================  ================================================  ============================
 
-The block is not signed off. The recorded sign-off of run 6 ended in SIGNOFF FAIL with
-25 check groups passed. The open items and what they mean for integration are listed
-below.
+The block is not signed off. The recorded sign-off of run 7 ended in SIGNOFF OPEN. The open
+items and what they mean for integration are listed below.
 
 =========================  ===============================================  ==================================
-Item                       Run 6                                            For integration
+Item                       Run 7                                            For integration
 =========================  ===============================================  ==================================
-Setup, ``func_hi`` at SS   -3.2 ps on 9 endpoints inside the block          None at the ports, whose budgets
-                                                                            are met
-Slew over 320 ps at FF     9 pins up to 324.4 ps on one scan enable net     None in operation, since the net
+Slew over 320 ps at FF     1 pin at 331.7 ps on one scan enable net         None in operation, since the net
                                                                             is constant outside test
-Rate switch phase          576.5 ps at SS and 583.2 ps at FF on run 5's     The core clock's high phase may
-                           netlist against 588 ps. Run 6's netlist was      be shorter than the PLL's by up to
-                           not measured                                     12 ps
+Rate switch phase          581.1 ps at SS and 585.7 ps at FF on run 7's     The core clock's low phase is
+                           netlist against 588 ps, the low phase, in        shorter than the PLL's by up to
+                           steady ``pll_a`` and in every switch. The        7.1 ps at SS
+                           clock gate and select lose 7.4 ps at SS
+                           alone (``make duty-study``)
 Capture mode               Not constrained                                  Capture at 100 MHz is untimed
 Checks of limited scope    DRC ran on 64 of the die's 320 windows. LVS      Chip-level DRC and LVS must
                            traced metal to cell pins without device         cover the block

@@ -432,7 +432,10 @@ nominal edge, and the last row is the best of them over a ±20% load. Every one 
 loses more than 2 ps with a 50 ps edge at the PLL pin, because the clock gate's own rise
 and fall delays depend on the input edge. The floor can therefore be met only with the
 PLL edge at the block pin held to within a few ps of the value the pair was tuned for,
-which the chip does not specify. The study leaves out wires and variation.
+which the chip does not specify. The study leaves out wires and variation. On run 7's
+routed netlist with SDF, ``make check-rate-switch-gate`` measured a shortest phase of
+581.1 ps at SS and 585.7 ps at FF, a loss of 7.1 and 2.6 ps, close to the study's figures
+for the select as built.
 
 Resets
 ======

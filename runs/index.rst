@@ -26,6 +26,8 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 6    e310cba  global route   +8.3        0.0        +10.0    0         n/a    7,672       `One-cell clock select, hold before routing`_
 6    e310cba  detail route   +0.3        0.0        -1.0     0         0      7,672       `One-cell clock select, hold before routing`_
 6    c9b7d64  sign-off       -3.2        -13.5      +0.9     0         0      7,675       `One-cell clock select, hold before routing`_
+7    e310cba  detail route   +0.3        0.0        n/a      0         0      7,672       `ECO margins and the clean-checkout rebuild`_
+7    5585866  sign-off       +19.6       0.0        +3.6     0         0      7,684       `ECO margins and the clean-checkout rebuild`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
@@ -36,6 +38,10 @@ the worst after its hold passes (``scan_shift`` at FF), at detailed route the fl
 figure in ``func_hi`` on extracted parasitics, and at sign-off the worst of every mode and
 corner. Its ECO route is the full route of commit c9b7d64 after the ECO's edits, from
 which the GDS was written.
+Run 7 repeated run 6's stages to the detailed route with equal figures, so only its
+detailed route and sign-off are listed. Its ECO (commit 5585866) gave the sign-off
+database, and its hold at sign-off is the worst of every mode and corner (``scan_shift``
+at FF).
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
@@ -43,3 +49,4 @@ which the GDS was written.
 .. _Full sign-off of the first GDS: 004_run4_signoff.rst
 .. _Fixed outline, repaired trees and route: 005_run5_repaired.rst
 .. _One-cell clock select, hold before routing: 006_run6_closure.rst
+.. _ECO margins and the clean-checkout rebuild: 007_run7_release.rst

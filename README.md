@@ -1,8 +1,8 @@
 # Montalcino-DCS event scheduler (`dcs_top`)
 
-![dcs_top layout, run 6: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
+![dcs_top layout, run 7: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
 
-The picture shows the 12 SRAM macros and the placed cells of run 6's final
+The picture shows the 12 SRAM macros and the placed cells of run 7's final
 database, with the routing hidden. `make layout-picture` draws it with
 `scripts/layout_image.tcl`.
 
@@ -27,48 +27,49 @@ pass of commit c9b7d64), which is not signed off.
 
 ## Targets and measured results
 
-Each figure names the run or check that made it. Run 6 is the RTL and back end
-of commit e310cba with the ECO route pass of commit c9b7d64, built by make from synthesis on 8 threads (detailed
-routing on 14); its sign-off figures come from `signoff run --record` on its final database
-(runs/006_run6_closure.rst).
+Each figure names the run or check that made it. Run 7 is `make signoff` in a
+clean clone whose build folder started empty: the RTL and back end of commit
+e310cba with the ECO of commits b1d9781 and 5585866, built from synthesis on 8
+threads (detailed routing on 14). Its sign-off figures come from `signoff run
+--record` on its final database (`runs/007_run7_release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | -3.2 ps SS (miss, 9 endpoints), +295.2 TT, +396.3 FF | signoff, run 6 |
-| core_clk setup, func_lo | slack >= 0 at 1600 ps | +420.4 ps SS, +593.5 TT, +652.0 FF | signoff, run 6 |
-| Hold, functional modes | slack >= 0 | +25.8 ps SS, +17.2 TT, +8.3 FF | signoff, run 6 |
-| Hold, scan_shift | slack >= 0 | +16.3 ps SS, +17.1 TT, +0.9 FF | signoff, run 6 |
-| Setup, scan_shift | slack >= 0 | +960.5 ps SS | signoff, run 6 |
-| Insertion, pin to every flop and SRAM | <= 350 ps | 285.6 to 334.3 ps func_hi, 283.5 to 332.2 ps func_lo | `make check-insertion`, run 6 |
-| Skew within core_clk | <= 80 ps | 48.7 ps | `make check-insertion`, run 6 |
-| Mean insertion, func_hi against func_lo | <= 20 ps | 2.1 ps | `make check-insertion`, run 6 |
-| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 6 |
+| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +19.6 ps SS, +312.7 TT, +395.9 FF | signoff, run 7 |
+| core_clk setup, func_lo | slack >= 0 at 1600 ps | +443.1 ps SS, +593.1 TT, +651.6 FF | signoff, run 7 |
+| Hold, functional modes | slack >= 0 | +27.5 ps SS, +18.7 TT, +8.7 FF | signoff, run 7 |
+| Hold, scan_shift | slack >= 0 | +17.3 ps SS, +18.0 TT, +3.6 FF | signoff, run 7 |
+| Setup, scan_shift | slack >= 0 | +960.4 ps SS | signoff, run 7 |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 284.6 to 334.2 ps func_hi, 282.4 to 332.1 ps func_lo | `make check-insertion`, run 7 |
+| Skew within core_clk | <= 80 ps | 49.7 ps | `make check-insertion`, run 7 |
+| Mean insertion, func_hi against func_lo | <= 20 ps | 2.1 ps (306.0 and 303.9 ps) | `make check-insertion`, run 7 |
+| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 7 |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload` |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload` |
-| SLVT share | <= 35% of cells | 15.05% | `make check-cell-mix`, run 6 |
-| Utilization | 53% | 53.23% (55,430 placed cells) | `make check-cell-mix`, signoff, run 6 |
-| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 6 |
-| Rate switch, shortest phase at the core clock root | >= 588 ps | 576.5 ps SS, 583.2 ps FF on run 5's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 5; `make check-rate-switch` |
-| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 6 |
-| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 6 |
-| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 6 |
-| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 6 |
-| Slew | <= 320 ps | 9 pins at FF up to 324.4 ps (miss), none at SS or TT | signoff electrical, run 6 |
-| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 6 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 6 |
-| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 6 |
+| SLVT share | <= 35% of cells | 15.03% | `make check-cell-mix`, run 7 |
+| Utilization | 53% | 53.26% (55,501 placed cells) | `make check-cell-mix`, signoff, run 7 |
+| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 7 |
+| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.1 ps SS, 585.7 ps FF on run 7's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 7; `make check-rate-switch` |
+| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 7 |
+| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 7 |
+| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 7 |
+| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 7 |
+| Slew | <= 320 ps | 1 pin at FF, 331.7 ps (miss), none at SS or TT | signoff electrical, run 7 |
+| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 7 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 7 |
+| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 7 |
 
 ## Status
 
 The design is **not signed off**. The recorded full `signoff run --record` of
-run 6's routed database and GDS ended in SIGNOFF FAIL with 25 check groups passed: slack failed on the setup miss below, which was not yet on the pending list, and electrical stayed open. Hold is met in every mode
-and corner, the clock insertion is within 350 ps in both functional modes, and
-routing, DRC, LVS, equivalence, crossings, clocks, power and IR drop pass. Two
-sign-off items miss by small margins, each in `signoff/pending`: setup in
-`func_hi` at SS by 3.2 ps on 9 endpoints after the ECO's full route, and slew
-at FF on one scan enable net (9 pins, worst 324.4 ps against 320). The rate
-switch test of the routed netlist, an own check, misses the 588 ps phase floor
-(`rate_switch_gate` in `signoff/pending`).
+run 7's routed database and GDS ended in SIGNOFF OPEN with 27 check groups
+passed. Its one failure, slew at FF on one pin (331.7 ps against 320), is in
+`signoff/pending`. Setup and hold are met in every mode and corner, the clock
+insertion is within 350 ps in both functional modes, and routing, DRC, LVS,
+equivalence, crossings, clocks, power and IR drop pass. The rate switch test
+of the routed netlist, an own check, misses the 588 ps phase floor (581.1 ps
+at SS, 585.7 ps at FF, `rate_switch_gate` in `signoff/pending`). The other own
+checks pass on the same database.
 
 **RTL freeze** was declared at commit de4de3d. The one change since, the
 one-cell clock select of commit a35d0dd, has its reason from run 5's insertion
@@ -94,7 +95,8 @@ the rate switch check, each with its bad case. CI places with
 these checks judges slack or congestion. The setting is part of the stage's
 stamp, so `make signoff` places again in full, and a full placement after a
 quick one gave the same databases byte for byte. A clean clone of commit
-338086f passed `make -j3 ci` in 14.7 minutes beside a running flow.
+b1d9781 passed `.ci/run` with an empty `HOME` in 10.4 minutes, beside the
+synthesis and placement of run 7.
 
 ## Sign-off
 
@@ -106,9 +108,10 @@ or `--release`) and beside it the own checks on the layout (insertion and
 skew, cell mix, scan shift through all chains, floorplan, rate switch on the
 routed netlist with SDF at SS and FF) and on the RTL (reset X, rate switch).
 The ECO stage is part of the chain: one edit pass a mode and corner on
-extracted parasitics, then one detailed route. From a clean checkout the build
-takes about four and a half hours, most of it in global placement, detailed
-routing (twice, with the ECO) and sign-off.
+extracted parasitics, then one detailed route of the whole block. From a clean
+checkout run 7 took about three and a half hours: 1 h 50 min from synthesis to
+the detailed route, 1 h 25 min for the ECO and the GDS (1 h 03 min of it in the
+ECO's route) and 21 minutes of sign-off.
 
 ## Hand-off views
 
@@ -151,21 +154,25 @@ Each stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- Setup in `func_hi` at SS, -3.2 ps on 9 endpoints (run 6). The ECO's setup
-  repair saw +0.3 ps on the detailed route, and its route pass, which routes
-  every net again to avoid DRT-1231, moved slack by a few ps. A second ECO
-  round on the final database is the next step.
-- Slew at FF on one scan enable net, 9 pins up to 324.4 ps against 320 (run
-  6). The slew repairs run at SS, where the net stays under the limit.
-- The rate switch phase on the routed netlist: 576.5 ps at SS and 583.2 ps
-  at FF on run 5's netlist, mostly from the rise and fall difference of the
-  NAND that drove the root. Run 6's netlist, with the AO222 select and the
-  root buffer, was not yet measured when this landed.
-- The ECO route removes every wire and routes the block again (1 h 05 min on
+- Slew at FF, 1 pin at 331.7 ps against 320 (run 7), at the input of an ECO
+  slew buffer on a scan enable net. The ECO placed that buffer on the one far
+  load it moved, so the long wire stayed on the driver's side, and no pass
+  times slew after the ECO's route. A VT swap of the driver gives 328.4 ps.
+  The split belongs near the middle of the wire, followed by a reroute and a
+  slew check on the routed result.
+- The rate switch phase on the routed netlist, 581.1 ps at SS and 585.7 ps
+  at FF (run 7), in the low phase, in steady `pll_a` and in every switch; no
+  result or event was lost. The clock gate and
+  the `AO222x2` select alone lose 7.4 ps at SS and 3.3 ps at FF against the
+  0.235 ps that the floor leaves (`make duty-study`). Matched inverting pairs,
+  which were not built, lose about 1 ps with a 20 ps PLL edge and over 2 ps
+  with a 50 ps edge, so no select of kit cells holds the floor unless the PLL
+  edge at the pin is held to a few ps.
+- The ECO route removes every wire and routes the block again (1 h 03 min on
   14 threads), because with the other wires in place the router found no
   access point for untouched scan enable pins (DRT-1231) in three attempts.
-- Release 1.0 and its clean-checkout `make signoff` and `make handoff` have
-  not been run.
+  The reroute moved `func_hi` setup at SS by -3.5 ps in run 6 and +4.2 ps in
+  run 7, and `scan_shift` hold at FF from +10 ps to +3.6 ps in run 7.
 - A host slot access started while the block is paused with the pipeline
   held never completes (review row I1); software must not start one then.
 - `tests/rate_switch_gate_tb.sv` repeats parts of `tests/rate_switch_tb.sv`,
