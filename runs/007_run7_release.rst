@@ -158,6 +158,23 @@ Rate switch, routed netlist         581.1 ps at SS and 585.7 ps at FF, the low p
                                     results and 7,504 events as the model
 ==================================  ===================================================  ========
 
+Release run
+===========
+
+The clean clone, at commit 715a741, then ran ``make handoff`` (10.5 minutes at ``-j3``,
+every view written and its 150 checks passed) and, beside it, ``signoff run
+signoff/dcs_top.toml --release -j 12`` into its own folder (22.5 minutes). The release
+bars allow nothing open, so the pending slew row no longer held::
+
+    FAIL  electrical   16 of 19 items passed, 418 s
+            fail slew/func_hi/FF: 1 pins over; worst eco_func_hi-slow_slew_1112954/A 0.3317 ns (at most 0.32)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL dcs_top (not signed off): 28 passed; failed: electrical; not applicable:
+      frozen, antenna, rebuilt, levels, faults
+
+The record check compared the clone's ``runs/signoff.csv``, as the run of record had
+written it (the file committed with this record), and found every figure again.
+
 Rate switch
 ===========
 

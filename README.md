@@ -20,10 +20,18 @@ cells and 12 fakeram SRAMs. The routed signal wires of run 5 are drawn in
 
 ## Release 1.0
 
-Release 1.0 is not cut. The release run (`signoff run --release`) requires
-that nothing stands open, and three items stand open (below), so it was not
-run. The database to hand off is run 6's (commit e310cba with the ECO route
-pass of commit c9b7d64), which is not signed off.
+Release 1.0 is commit 715a741. Its database is run 7's, built by `make
+signoff` in a clean clone whose build folder started empty (synthesis to the
+detailed route at commit b1d9781, the ECO and the GDS at commit 5585866; the
+later commits to 715a741 changed no stage input). `make handoff` wrote and
+checked every view in that clone, and `signoff run signoff/dcs_top.toml
+--release` on the same result ended in **SIGNOFF FAIL** with 28 check groups
+passed: the release bars allow nothing open, and the slew miss at FF is open.
+The release is therefore not signed off. Closed at release: setup and hold in
+every mode and corner, clock insertion, skew and mode difference, routing,
+DRC, LVS, equivalence, crossings, power, IR drop, the record figures and every
+own check but the rate switch on the routed netlist. Open: slew at FF on one
+pin and the rate switch phase on the routed netlist (below).
 
 ## Targets and measured results
 
@@ -95,8 +103,8 @@ the rate switch check, each with its bad case. CI places with
 these checks judges slack or congestion. The setting is part of the stage's
 stamp, so `make signoff` places again in full, and a full placement after a
 quick one gave the same databases byte for byte. A clean clone of commit
-b1d9781 passed `.ci/run` with an empty `HOME` in 10.4 minutes, beside the
-synthesis and placement of run 7.
+ba7d338 passed `.ci/run` with an empty `HOME` in 11.9 minutes, beside the
+release run of run 7 (b1d9781 took 10.4 minutes beside its synthesis).
 
 ## Sign-off
 
@@ -119,7 +127,8 @@ ECO's route) and 21 minutes of sign-off.
 
 writes the views of the signed-off database into `build/handoff/` and checks
 each as it is written (none is committed). `HANDOFF_DB` and `HANDOFF_GDS` name
-another database and GDS. On run 6's database it wrote and checked every view in 14 minutes at `-j3`.
+another database and GDS. On run 7's database, in the clean clone of the
+release, it wrote every view and passed its 150 checks in 10.5 minutes at `-j3`.
 
 | View | File | How made |
 |---|---|---|
