@@ -153,7 +153,7 @@ release, it wrote every view and passed its 150 checks in 10.5 minutes at `-j3`.
 | `constraints/` | SDC for `func_hi`, `func_lo` and `scan_shift` |
 | `flow/` | ORFS synthesis settings, the own Tcl stages and the hand-off rules |
 | `scripts/` | Own checks, hand-off scripts and the layout picture |
-| `tests/` | Reset and rate switch checks; `tests/cases/` holds their bad inputs |
+| `tests/` | Reset and rate switch checks and the duty study of the clock select (`make duty-study`); `tests/cases/` holds their bad inputs and the study netlists |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, review table, east pin order |
 | `runs/` | Run table and records |
