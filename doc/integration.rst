@@ -286,7 +286,9 @@ Status of run 8
 
 Run 8 is run 7's routed database of commit e310cba, built from a clean checkout with the
 clock path of section 2, with the ECO of commit 8328c9a and the threshold swaps of commit
-3e6ee47. Its figures that chip integration uses are listed below.
+3e6ee47. Run 9 rebuilt it from an empty build folder at commit 239dfc3, and its final
+database, DEF and netlist came out byte for byte equal, so the figures below hold for both
+runs. The figures that chip integration uses are listed below.
 
 =========================================  ================================================  ============================
 Quantity                                   Run 8                                             Measured by

@@ -29,6 +29,8 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 7    e310cba  detail route   +0.3        0.0        n/a      0         0      7,672       `ECO margins and the clean-checkout rebuild`_
 7    5585866  sign-off       +19.6       0.0        +3.6     0         0      7,684       `ECO margins and the clean-checkout rebuild`_
 8    3e6ee47  sign-off       +10.8       0.0        +5.0     0         0      7,723       `Slew splits and threshold swaps after the route`_
+9    239dfc3  detail route   +0.3        0.0        n/a      0         0      7,672       `The clean-checkout rebuild of release 1.1`_
+9    239dfc3  sign-off       +10.8       0.0        +5.0     0         0      7,723       `The clean-checkout rebuild of release 1.1`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
@@ -46,6 +48,8 @@ at FF).
 Run 8 took run 7's stages to the detailed route, whose stamps matched, and rebuilt the
 ECO (commit 8328c9a) and the new ``vt_swap`` stage (commit 3e6ee47). Its hold at sign-off
 is again the worst of every mode and corner (``scan_shift`` at FF).
+Run 9 rebuilt every stage of commit 239dfc3 from an empty build folder and came out
+byte for byte equal to run 8 through the final database.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
@@ -55,3 +59,4 @@ is again the worst of every mode and corner (``scan_shift`` at FF).
 .. _One-cell clock select, hold before routing: 006_run6_closure.rst
 .. _ECO margins and the clean-checkout rebuild: 007_run7_release.rst
 .. _Slew splits and threshold swaps after the route: 008_run8_slew.rst
+.. _The clean-checkout rebuild of release 1.1: 009_run9_clean.rst

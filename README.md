@@ -3,8 +3,8 @@
 ![dcs_top layout, run 8: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
 
 The picture shows the 12 SRAM macros and the placed cells of run 8's final
-database, with the routing hidden. `make layout-picture` draws it with
-`scripts/layout_image.tcl`.
+database with the routing hidden. Run 9 rebuilt that database byte for byte.
+`make layout-picture` draws it with `scripts/layout_image.tcl`.
 
 `dcs_top` is the dynamic-circuit event scheduler of a qubit control chip. It
 takes one 64-bit measurement result per cycle from the readout discriminator
@@ -37,48 +37,49 @@ FF, which run 8 closed.
 
 ## Targets and measured results
 
-Each figure names the run or check that made it. Run 8 is run 7's database
-through the detailed route, whose stage stamps matched (run 7 was built by
-`make signoff` in a clean clone whose build folder started empty), with the
-ECO of commit 8328c9a and the `vt_swap` stage of commit 3e6ee47 rebuilt by
-`make signoff`. Its sign-off figures come from `signoff run --record` on its
-final database (`runs/008_run8_slew.rst`).
+Each figure names the run or check that made it. Run 9 is `make signoff
+SIGNOFF_FLAGS=--record` at commit 239dfc3 in a clean clone whose build folder
+started empty. It rebuilt every stage from synthesis, and its final database
+is byte for byte run 8's, so every figure below is also run 8's. Its sign-off
+figures come from `signoff run --record` on its final database
+(`runs/009_run9_clean.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +10.8 ps SS, +314.0 TT, +394.8 FF | signoff, run 8 |
-| core_clk setup, func_lo | slack >= 0 at 1600 ps | +434.3 ps SS, +593.1 TT, +650.4 FF | signoff, run 8 |
-| Hold, functional modes | slack >= 0 | +27.1 ps SS, +15.9 TT, +8.9 FF | signoff, run 8 |
-| Hold, scan_shift | slack >= 0 | +16.4 ps SS, +15.9 TT, +5.0 FF | signoff, run 8 |
-| Setup, scan_shift | slack >= 0 | +960.5 ps SS | signoff, run 8 |
-| Insertion, pin to every flop and SRAM | <= 350 ps | 284.4 to 334.1 ps func_hi, 282.5 to 332.2 ps func_lo | `make check-insertion`, run 8 |
-| Skew within core_clk | <= 80 ps | 49.7 ps | `make check-insertion`, run 8 |
-| Mean insertion, func_hi against func_lo | <= 20 ps | 1.9 ps (306.1 and 304.3 ps) | `make check-insertion`, run 8 |
-| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 8 |
+| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +10.8 ps SS, +314.0 TT, +394.8 FF | signoff, run 9 |
+| core_clk setup, func_lo | slack >= 0 at 1600 ps | +434.3 ps SS, +593.1 TT, +650.4 FF | signoff, run 9 |
+| Hold, functional modes | slack >= 0 | +27.1 ps SS, +15.9 TT, +8.9 FF | signoff, run 9 |
+| Hold, scan_shift | slack >= 0 | +16.4 ps SS, +15.9 TT, +5.0 FF | signoff, run 9 |
+| Setup, scan_shift | slack >= 0 | +960.5 ps SS | signoff, run 9 |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 284.4 to 334.1 ps func_hi, 282.5 to 332.2 ps func_lo | `make check-insertion`, run 9 |
+| Skew within core_clk | <= 80 ps | 49.7 ps | `make check-insertion`, run 9 |
+| Mean insertion, func_hi against func_lo | <= 20 ps | 1.9 ps (306.1 and 304.3 ps) | `make check-insertion`, run 9 |
+| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 9 |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload` |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload` |
-| SLVT share | <= 35% of cells | 15.03% | `make check-cell-mix`, run 8 |
-| Utilization | 53% | 53.40% (55,624 placed cells) | `make check-cell-mix`, signoff, run 8 |
-| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 8 |
-| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.0 ps SS, 585.7 ps FF on run 8's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 8; `make check-rate-switch` |
-| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 8 |
-| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 8 |
-| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 8 |
-| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 8 |
-| Slew | <= 320 ps | no pin over the limit | signoff electrical, run 8 |
-| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 8 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 8 |
-| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 8 |
+| SLVT share | <= 35% of cells | 15.03% | `make check-cell-mix`, run 9 |
+| Utilization | 53% | 53.40% (55,624 placed cells) | `make check-cell-mix`, signoff, run 9 |
+| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 9 |
+| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.0 ps SS, 585.7 ps FF on run 9's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 9; `make check-rate-switch` |
+| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 9 |
+| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 9 |
+| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 9 |
+| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 9 |
+| Slew | <= 320 ps | no pin over the limit | signoff electrical, run 9 |
+| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 9 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 9 |
+| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 9 |
 
 ## Status
 
-The recorded full `signoff run --record` of run 8's routed database and GDS
-ended in **SIGNOFF PASS** with 28 check groups passed: setup and hold in every
-mode and corner, slew, clocks, routing, DRC, LVS, equivalence, crossings,
-power and IR drop. The own checks pass on the same database but one. The rate
-switch test of the routed netlist misses the 588 ps phase floor (581.0 ps at
-SS, 585.7 ps at FF, `rate_switch_gate` in `signoff/pending`), so the design
-is **not signed off** as a whole.
+The recorded full `signoff run --record` of run 9's routed database and GDS,
+built from an empty build folder at commit 239dfc3, ended in **SIGNOFF PASS**
+with 28 check groups passed: setup and hold in every mode and corner, slew,
+clocks, routing, DRC, LVS, equivalence, crossings, power and IR drop. The own
+checks pass on the same database but one. The rate switch test of the routed
+netlist misses the 588 ps phase floor (581.0 ps at SS, 585.7 ps at FF,
+`rate_switch_gate` in `signoff/pending`), so the design is **not signed off**
+as a whole.
 
 **RTL freeze** was declared at commit de4de3d. The one change since, the
 one-cell clock select of commit a35d0dd, has its reason from run 5's insertion
@@ -122,10 +123,10 @@ pass a mode and corner repairs setup and hold. The block is then routed again
 in full, a reslew pass splits loads again on the routed result, a patch pass
 routes the nets it changed, and a check pass stops the stage on any pin over
 the slew limit at SS or FF. From a clean
-checkout run 7 took about three and a half hours: 1 h 50 min from synthesis to
-the detailed route, 1 h 25 min for the ECO and the GDS (1 h 03 min of it in the
-ECO's route) and 21 minutes of sign-off. Run 8's ECO took 1 h 34 min, 1 h 01
-min of it in the full route, and `vt_swap` 3 minutes.
+checkout run 9 took 3 h 37 min: 1 h 52 min from synthesis to the detailed
+route, 1 h 18 min for the ECO (56 min of it in its full route), 2.5 minutes
+for `vt_swap`, the final database and the GDS, 21 minutes of sign-off, and
+4.5 minutes more for the own checks.
 
 ## Hand-off views
 
