@@ -20,8 +20,8 @@ Invocation                                                   Commit   Result    
 ``make signoff SIGNOFF_FLAGS=--record``                      239dfc3  Every stage from synthesis to the GDS, the     3 h 37 min
                                                                       run of record and the own checks. SIGNOFF
                                                                       PASS, and the rate switch own check failed
-``signoff run signoff/dcs_top.toml --release -j 12``         239dfc3  See Release run, below
-``make -j3 handoff``                                         239dfc3  See Release run, below
+``signoff run signoff/dcs_top.toml --release -j 12``         239dfc3  SIGNOFF PASS, 29 groups with the record        17 min
+``make -j3 handoff``                                         239dfc3  Every view written, 150 checks passed          9 min
 ===========================================================  =======  =============================================  ==========
 
 The stages took the times below, from the file dates of the build folder.
@@ -103,6 +103,18 @@ Rate switch, routed netlist         581.0 ps at SS and 585.7 ps at FF, the low p
 ==================================  ===================================================  ========
 
 The rate switch miss stays in ``signoff/pending`` with the cause given in run 7's record.
+
+Release run
+===========
+
+The same clone then ran ``make handoff`` and, beside it, ``signoff run
+signoff/dcs_top.toml --release -j 12`` into its own folder. The record check compared the
+``runs/signoff.csv`` that the run of record had written and found every figure again::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` wrote every view of the final database and passed its 150 checks.
 
 What was not checked
 ====================

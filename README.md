@@ -18,22 +18,21 @@ reads status. It is built flat in ASAP7 at 850 MHz (`func_hi`) and 625 MHz
 cells and 12 fakeram SRAMs. The routed signal wires of run 5 are drawn in
 `doc/images/dcs_top_routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 58eba67. Its database is run 8's: run 7's stages through
-the detailed route, which `make signoff` had built in a clean clone whose
-build folder started empty, with the ECO rebuilt by `make signoff` at commit
-8328c9a and the `vt_swap` stage at 3e6ee47 (the later commits to 58eba67
-changed no stage input). In a clone of 58eba67 without local changes and
-holding that build, `make handoff`
-wrote and checked every view (150 checks, 9 minutes at `-j3`), and `signoff
-run signoff/dcs_top.toml --release` ended in **SIGNOFF PASS** with 29 check
-groups passed, the record figures included. The rate switch test of the
-routed netlist, an own check, still misses its floor, so the release is not
-signed off as a whole (Status, below).
+Release 1.2 is commit 239dfc3. Its database is run 9's, which `make signoff
+SIGNOFF_FLAGS=--record` built at that commit in a clean clone whose build
+folder started empty. In that clone, `make handoff` wrote and checked every
+view (150 checks, 9 minutes at `-j3`), and `signoff run signoff/dcs_top.toml
+--release` ended in **SIGNOFF PASS** with 29 check groups passed, the record
+figures included. The rate switch test of the routed netlist, an own check,
+still misses its floor, so the release is not signed off as a whole (Status,
+below).
 
-Release 1.0 (commit 715a741, run 7) ended in SIGNOFF FAIL on one slew pin at
-FF, which run 8 closed.
+Release 1.1 (commit 58eba67, run 8) holds the same database, which run 8 had
+built from run 7's stages through the detailed route. Release 1.0 (commit
+715a741, run 7) ended in SIGNOFF FAIL on one slew pin at FF, which run 8
+closed.
 
 ## Targets and measured results
 
@@ -134,7 +133,7 @@ for `vt_swap`, the final database and the GDS, 21 minutes of sign-off, and
 
 writes the views of the signed-off database into `build/handoff/` and checks
 each as it is written (none is committed). `HANDOFF_DB` and `HANDOFF_GDS` name
-another database and GDS. On run 8's database, in the clone of release 1.1,
+another database and GDS. On run 9's database, in the clone of release 1.2,
 it wrote every view and passed its 150 checks in 9 minutes at `-j3`.
 
 | View | File | How made |
