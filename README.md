@@ -104,8 +104,7 @@ the rate switch check, each with its bad case. CI places with
 these checks judges slack or congestion. The setting is part of the stage's
 stamp, so `make signoff` places again in full, and a full placement after a
 quick one gave the same databases byte for byte. A clean clone of commit
-58eba67 passed `.ci/run` with an empty `HOME` in 11.3 minutes, beside the
-release run of run 8.
+073cddb passed `.ci/run` with an empty `HOME` in 10.1 minutes.
 
 ## Sign-off
 
