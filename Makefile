@@ -189,6 +189,8 @@ include flow/handoff.mk
 include tests/checks.mk
 include tests/rate_switch_gate.mk
 include scripts/checks.mk
+include eco/select.mk
+include flow/select_eco.mk
 
 SIGNOFF := signoff run signoff/dcs_top.toml
 
@@ -257,7 +259,8 @@ floorplan-report: $(FLOW)/detail_place.odb
 .PHONY: ci ci-function ci-early ci-floorplan ci-rtl-checks
 
 ci:
-	$(MAKE) --no-print-directory ci-function ci-early ci-floorplan ci-rtl-checks PLACE_EFFORT=quick
+	$(MAKE) --no-print-directory ci-function ci-early ci-floorplan ci-rtl-checks \
+	  select-ci-function select-rtl-checks PLACE_EFFORT=quick
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function

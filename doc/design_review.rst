@@ -86,6 +86,31 @@ Faults found while implementing and closing the design are listed below with the
    "I9", "The ECO's full route raised the slew of two scan enable nets that the slew pass had left under 85% by a third (254.7 to 333.1 ps and 243.3 to 326.2 ps at FF), since their slew follows the resistance of the routed wire (run 8's first ECO).", "moderate", "The slew pass splits from 70% of the limit, and after the route a reslew pass splits again from 85% and a patch pass routes only the changed nets.", "Run 8: 108 nets split, no pin over 85% after the route"
    "I10", "The ECO's setup pass sees the nets that the slew pass split without wires. With 37 data nets among the 108 split in run 8, setup in ``func_hi`` at SS fell from +16.5 ps before the route to -5.0 ps after it.", "serious", "A ``vt_swap`` stage after the ECO moves the cells of paths under 15 ps to SLVT, which keeps every wire.", "Run 8: +10.8 ps after 24 swaps"
 
+Review of the select ECO
+========================
+
+The plan of the select ECO (specification, section 13.1) was read against the
+requirements alone, and concrete cases were worked through it: a rate switch in each
+direction under load, ``scan_mode`` raised and lowered while both PLLs run, a reset of
+either domain during a switch, the PLL edge at both ends of its window, and hold at FF in
+``scan_shift``. A rate switch under load, a reset during a switch and the insertion budget
+held. The faults found, before and in that reading, are listed below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "E1", "The first duty study used a 20 ps edge and 4.3 to 4.8 fF of load, while the routed test has about 11 ps at FF and 2.2 to 2.5 fF at the root. At 0.09 ps of loss per ps of edge, the chosen pair would lose about 0.8 ps at FF.", "serious", "``make duty-study-routed`` times every candidate with the specified driver on the PLL pin, the routed parasitics of release 1.2 and the root buffer as load, in the max column at SS and the min column at FF. It reproduces the routed test's 7.208 and 2.576 ps for the select as built. The edge window is stated.", "``make duty-study-routed``, ``make check-rate-switch-gate`` on the ECO's database"
+   "E2", "The studied NOR2 and inverter have no scan leg. A NOR3, a NAND2 second stage or an AO22 after the pair each change the balance by up to 3 ps, and a cut in the synchronizer request lets two clocks reach the root for three cycles.", "serious", "The study's netlists carry the scan leg (NOR3 and inverter, NOR2 and NAND2, NOR2 and AOI21 or OAI21). The PLL legs are cut at the clock gates' enables, after the synchronizers.", "``make duty-study-routed``, ``make select-rtl-checks``, scan shift check on the ECO's database"
+   "E3", "The constraints, the rate switch test and the insertion check find the root by the name ``u_core_mux.u_out``.", "serious", "The root NAND keeps the name ``u_clock_control.u_core_mux.u_out``.", "Sign-off of ``dcs_top_select``, ``make select-own-checks``"
+   "E4", "The resized clock gates are wider than ``ICGx1``, and legalizing new cells moves neighbours or fill, which the placement keep of ``[frozen]`` fails.", "minor", "Every other cell is locked while the new cells are legalized. The gates, the select cells and the fill taken out are named in ``except`` with their reasons.", "``frozen`` check of ``dcs_top_select``"
+   "E5", "``scan_mode`` acts on the clock gates' enables and on the root without synchronization. Lowered within a gate's setup window before a PLL edge, or raised while ``scan_clk`` is high, it can give a runt pulse at the root, and for the last PLL high phase after it rises both legs can reach the root.", "serious", "None in the logic. Release 1.2's AND-OR select has the same property. ``scan_mode`` is static, and it may change only while ``core_rst_n`` is asserted and ``scan_clk`` is low, which the interface document now states. The flops use their resets synchronously, so a runt edge in reset leaves them in reset.", "Found by reading the plan. No test drives a change of ``scan_mode``"
+   "E6", "The floor leaves 0.223 ps at SS. A duty error of 0.25 ps at ``pll_a_clk``, or a difference of 0.56% between the rise and fall derates on the 40 ps from the pin to the root, shortens a phase below 588 ps. The window was first computed against 0.24 ps.", "serious", "None in the block. The floor holds for the specified driver and a 50% clock at its input, as the specification measures it on the netlist with SDF. The integration notes give the edge window for each edge, corrected to 0.235 ps, and require an exact duty cycle at the pin.", "``make duty-study-routed``, window on the ECO's database (run record)"
+   "E7", "Loss, window and insertion come from release 1.2's parasitics, while the ECO moves the gates and routes the gated clock nets, the root net and a new net between the stages again. With 0.144 ps of loss at a 0.3 fF first-stage wire, the window on one side shrinks to 0.8 ps.", "serious", "The ECO's database is extracted and measured again, with the window taken on its own parasitics, and the rate switch test runs on its netlist. The published figures come from that run.", "Run record of the ECO"
+   "E8", "In ``scan_shift`` the PLL legs are blocked only behind the clock gates' latches, so the PLL clocks might reach every core sink in the timer.", "minor", "Holds: with ``scan_mode`` at 1 the timer sees the enable at 0 and the gated clock at 0, so only ``scan_clk`` reaches the root.", "Timing of ``scan_shift`` in the sign-off of ``dcs_top_select``"
+   "E9", "A clock gate's test enable is ORed with its enable, so a gate whose SE follows ``scan_enable`` would pass its PLL clock during shift.", "minor", "SE of both PLL gates stays on its tie-low cell. The ECO changes only the gates' masters.", "Sign-off of ``dcs_top_select`` (equivalence and ``scan_shift`` timing)"
+   "E10", "The scan path to the core tree changes from an AND-OR input to two NAND stages. A later core tree moves the mean arrival of ``scan_clk``, against which the register port outputs have 5.0 ps of hold at FF in ``scan_shift``.", "serious", "The scan gate is a fast NAND, so the scan path has two short stages. Its change and the hold slack are measured on the ECO's database.", "Sign-off of ``dcs_top_select`` in ``scan_shift`` at FF, run record"
+
 Mutant survivors
 ================
 

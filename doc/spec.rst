@@ -432,11 +432,100 @@ pair sizes, flavours and added load, 281 stay under 0.235 ps at both corners wit
 nominal edge, and the last row is the best of them over a ±20% load. Every one of them
 loses more than 2 ps with a 50 ps edge at the PLL pin, because the clock gate's own rise
 and fall delays depend on the input edge. The floor can therefore be met only with the
-PLL edge at the block pin held to within a few ps of the value the pair was tuned for,
-which the chip does not specify. The study leaves out wires and variation. On run 7's
+PLL edge at the block pin held to within a few ps of the value the pair was tuned for.
+The study leaves out wires and variation. On run 7's
 routed netlist with SDF, ``make check-rate-switch-gate`` measured a shortest phase of
 581.1 ps at SS and 585.7 ps at FF, a loss of 7.1 and 2.6 ps, close to the study's figures
 for the select as built.
+
+Select ECO
+----------
+
+Release 1.3 replaces the select of release 1.2 by a functional ECO on its routed database.
+The specification gives every port without a budget of its own, ``pll_a_clk`` and
+``pll_b_clk`` among them, the driver ``BUFx4_ASAP7_75t_R``, and the rate switch test
+applies it. The select is balanced for that driver. The new structure is listed below.
+
+========================================  ============================  =======================
+Instance (``u_clock_control.``)           Cell                          Connection
+========================================  ============================  =======================
+``u_gate_a.u_cut``, ``u_gate_b.u_cut``    ``AND2x2_ASAP7_75t_SL``       Enable and
+                                                                        ``scan_mode_n``
+``u_gate_a.u_icg``, ``u_gate_b.u_icg``    ``ICGx4DC_ASAP7_75t_SL``      Resized from ``ICGx1``
+``u_core_mux.u_or``                       ``NOR2x1p5_ASAP7_75t_L``      ``gated_a`` on A,
+                                                                        ``gated_b`` on B
+``u_core_mux.u_scan_gate``                ``NAND2x2_ASAP7_75t_SL``      ``scan_clk`` and
+                                                                        ``scan_mode``
+``u_core_mux.u_out``                      ``NAND2x1p5_ASAP7_75t_SL``    ``scan_n`` on A, PLL
+                                                                        NOR on B, root net
+``u_core_mux.u_select_inv``               ``INVx1_ASAP7_75t_SL``        Unchanged
+========================================  ============================  =======================
+
+The NOR and the NAND at the root form two inverting stages whose rise and fall delays,
+together with the clock gate's, cancel from the PLL pin to the root. In a scan mode each
+PLL leg is cut at its clock gate's enable, after the synchronizer, so that the gate closes
+on its next low phase and exactly one leg can reach the root in every mode. A cut at the
+synchronizer request would let a PLL leg run for up to three of its cycles after
+``scan_mode`` rises. The scan clock passes the NAND gate ``u_scan_gate`` and the root
+NAND, two fast stages in place of the AND-OR input of release 1.2, so that the scan tree
+insertion moves little against the register tree.
+
+The structure was chosen by ``make duty-study-routed``. It times each candidate in
+OpenSTA under the conditions of the routed test: the specified driver on the PLL pin,
+the routed parasitics of the PLL pin net, the gated clock net and the root net taken from
+release 1.2's extraction, the root buffer as load, the max column at SS and the min column
+at FF, and the clock gate's arcs resolved as the rate switch test resolves them. The
+release 1.2 select comes out at 7.208 ps of loss at SS and 2.576 ps at FF, equal to the
+test's figures. The sweep covered 110,970 combinations of gate size, stage kinds, sizes,
+pins and flavours. The structure chosen and the best of the two other kinds with a scan leg
+are listed below, in ps.
+
+==========================================================  =====  =====  ============  =========
+Gate, first stage (clock pin), root (clock pin)             SS     FF     Wire 0.05 to  Insertion
+                                                                          0.3 fF        at SS
+==========================================================  =====  =====  ============  =========
+``ICGx1``, ``AO222x2`` (release 1.2)                        7.208  2.576  n/a           0
+``ICGx4DC_SL``, ``NOR2x1p5_L`` (A), ``NAND2x1p5_SL`` (B)    0.011  0.041  0.144         +5.6
+``ICGx5p33DC_SL``, ``NOR3x2_L`` (A), ``INVx4_R``            0.029  0.013  0.095         +8.9
+``ICGx2p67DC_SL``, ``NOR2x1p5_L`` (B), ``AOI21x1_SL`` (A1)  0.098  0.096  0.257         +7.3
+==========================================================  =====  =====  ============  =========
+
+The NAND root was chosen over the NOR3 and inverter, although the latter is less
+sensitive to the first stage's wire, because its scan path has two fast stages, and a scan
+tree made later by its slower NOR3 input would move the mean arrival of ``scan_clk`` and
+take the 5 ps of hold margin at the register port outputs in ``scan_shift`` at FF.
+
+The loss holds only for the edge that the driver gives. The window below gives, for each
+corner, how far the transitions at the clock gate's pin may move from the driver's
+(42.3 ps rising and 36.5 ps falling at SS, 16.8 ps and 15.4 ps at FF) while the loss
+stays under 0.235 ps, for both edges moving together and for each alone. The falling
+edge sets the window, at about 0.16 ps of loss per ps. The clock must also have an exact
+50% duty cycle at the driver's input, since a duty error at the pin passes to the root
+one for one. These figures are from the study on release 1.2's parasitics. Those of the
+routed ECO are given in its run record.
+
+========  =========  ============  =============  ============  ======================
+Corner    Loss (ps)  Both edges    Rising alone   Falling       Insertion change (ps)
+                     (ps)          (ps)           alone (ps)
+========  =========  ============  =============  ============  ======================
+SS        0.011      −1.9 to +2.1  beyond ±4.0    −1.3 to +1.5  +5.6
+FF        0.041      −2.4 to +3.4  −4.0 to +2.9   −1.3 to +1.9  −1.8
+========  =========  ============  =============  ============  ======================
+
+``scan_mode`` acts on the clock gates' enables and on the root without synchronization,
+as it did on the AND-OR select of release 1.2. It is a static input and may change only
+while ``core_rst_n`` is asserted and ``scan_clk`` is low. The test enables (SE) of both PLL
+gates stay on their tie-low cells.
+
+The new cells are placed beside the root buffer, in the fill and decap of the rows around
+the select. The resized gates are one to two sites wider and are moved to the nearest free
+rows. No other cell moves, fill is taken out only within 3 um and one row of an edited
+cell and put back afterwards, and only the nets whose pins changed are routed again (the
+PLL pin nets, the gated clock nets, the enables, the scan clock and scan mode nets into
+the select, the root net and the new nets). Insertion changes by the same amount at every
+sink of a mode, so skew stays as it was, and both functional modes move by about the same
+amount, which leaves the mean difference of 1.9 ps nearly unchanged. The 15.9 ps of
+insertion margin of release 1.2 covers the +5.6 ps at SS.
 
 Resets
 ======

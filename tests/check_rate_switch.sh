@@ -4,7 +4,9 @@
 # Rate switch test of the RTL under Verilator
 # ============================================================================
 # Usage: tests/check_rate_switch.sh [PATCH]
-# With a patch, the test runs on a patched scratch copy of rtl/.
+# With a patch, the test runs on a patched scratch copy of rtl/. RTL_DIR
+# names another RTL folder to use in place of rtl/, CHECK_OUT another
+# output folder than build/checks, and CELL_MODELS further cell models.
 
 set -e
 cd "$(dirname "$0")/.."
@@ -13,23 +15,26 @@ cd "$(dirname "$0")/.."
 # Sources
 # ----------------------------------------------------------------------------
 
+rtl_source=${RTL_DIR:-rtl}
+checks=${CHECK_OUT:-build/checks}
+
 patch_file=$1
 if [ -n "$patch_file" ]; then
-  out=build/checks/rate_switch_$(basename "$patch_file" .patch)
+  out=$checks/rate_switch_$(basename "$patch_file" .patch)
   rm -rf "$out/source"
   mkdir -p "$out/source"
-  cp -r rtl "$out/source/rtl"
+  cp -r "$rtl_source" "$out/source/rtl"
   patch -s -p1 -d "$out/source" < "$patch_file"
   rtl_dir=$out/source/rtl
 else
-  out=build/checks/rate_switch
-  rtl_dir=rtl
+  out=$checks/rate_switch
+  rtl_dir=$rtl_source
 fi
 mkdir -p "$out"
 
 tests/copy_cells.sh build/checks/cells
 cells=""
-for model in build/checks/cells/*.v; do
+for model in build/checks/cells/*.v ${CELL_MODELS:-}; do
   cells="$cells -v $model"
 done
 

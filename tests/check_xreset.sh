@@ -4,7 +4,9 @@
 # Four-state output check after reset under Icarus Verilog
 # ============================================================================
 # Usage: tests/check_xreset.sh [PATCH]
-# With a patch, the check runs on a patched scratch copy of rtl/.
+# With a patch, the check runs on a patched scratch copy of rtl/. RTL_DIR
+# names another RTL folder to use in place of rtl/, CHECK_OUT another
+# output folder than build/checks, and CELL_MODELS further cell models.
 
 set -e
 cd "$(dirname "$0")/.."
@@ -13,21 +15,28 @@ cd "$(dirname "$0")/.."
 # Sources
 # ----------------------------------------------------------------------------
 
+rtl_source=${RTL_DIR:-rtl}
+checks=${CHECK_OUT:-build/checks}
+
 patch_file=$1
 if [ -n "$patch_file" ]; then
-  out=build/checks/xreset_$(basename "$patch_file" .patch)
+  out=$checks/xreset_$(basename "$patch_file" .patch)
   rm -rf "$out/source"
   mkdir -p "$out/source"
-  cp -r rtl "$out/source/rtl"
+  cp -r "$rtl_source" "$out/source/rtl"
   patch -s -p1 -d "$out/source" < "$patch_file"
   rtl_dir=$out/source/rtl
 else
-  out=build/checks/xreset
-  rtl_dir=rtl
+  out=$checks/xreset
+  rtl_dir=$rtl_source
 fi
 mkdir -p "$out"
 
 tests/copy_cells.sh build/checks/cells
+models=""
+for model in ${CELL_MODELS:-}; do
+  models="$models -l $model"
+done
 
 rtl_files="$rtl_dir/dcs_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/dcs_pkg\.sv$')"
 
@@ -47,7 +56,7 @@ iverilog -g2012 -gno-assertions -o "$out/xreset.vvp" -s xreset_tb \
   -l build/checks/cells/asap7sc7p5t_SEQ_SLVT_TT_220101.v \
   -l build/checks/cells/asap7sc7p5t_INVBUF_SLVT_TT_201020.v \
   -l build/checks/cells/asap7sc7p5t_SIMPLE_SLVT_TT_201020.v \
-  -l build/checks/cells/asap7sc7p5t_AO_SLVT_TT_201020.v \
+  -l build/checks/cells/asap7sc7p5t_AO_SLVT_TT_201020.v $models \
   > "$out/build.log" 2>&1 || build_status=$?
 built=$(date +%s)
 

@@ -19,7 +19,7 @@
 RSG_DB       ?= build/flow/final.odb
 RSG_NETLIST  ?= $(patsubst %.odb,%.v,$(RSG_DB))
 RSG_CORNERS  ?= slow fast
-RSG_OUT      := build/checks/rate_switch_gate
+RSG_OUT      ?= build/checks/rate_switch_gate
 RSG_OPENROAD ?= openroad -no_init -no_splash -threads 2 -exit
 RSG_SDC      := $(sort $(wildcard constraints/*.sdc))
 RSG_CASES    := $(basename $(notdir $(wildcard tests/cases/rate_switch_gate_*.sed)))

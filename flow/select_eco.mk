@@ -1,0 +1,155 @@
+# ============================================================================
+# select_eco.mk
+# Core clock select ECO on release 1.2, to GDS
+# ============================================================================
+
+# Included by the root Makefile after flow/backend.mk. The ECO starts from
+# release 1.2's final database, which the rules above rebuild unchanged.
+
+SELECT     := build/select_eco
+SELECT_TCL := flow/select_eco.tcl $(BACKEND_TCL) $(KIT)
+
+.PHONY: select-eco select-signoff select-signoff-run select-own-checks duty-study-routed select-duty
+
+select-eco: $(SELECT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(SELECT)/edit.stamp: $(FLOW)/final.odb $(SELECT_TCL) FORCE
+	$(stamp)
+
+$(SELECT)/select_edit.odb: $(SELECT)/edit.stamp
+	@mkdir -p $(SELECT)/logs
+	SELECT_PASS=edit $(OPENROAD) -log $(SELECT)/logs/edit.log flow/select_eco.tcl > /dev/null
+	@grep -h '^select_eco' $(SELECT)/logs/edit.log
+
+$(SELECT)/route.stamp: $(SELECT)/select_edit.odb $(SELECT_TCL) FORCE
+	$(stamp)
+
+# A pin without an access point (DRT-1231) ends the router's session; the
+# pass is run again with that pin's net routed anew, up to four times
+SELECT_ACCESS_PINS := $(SELECT)/reports/access_pins.txt
+
+$(SELECT)/select_route.odb: $(SELECT)/route.stamp
+	@mkdir -p $(SELECT)/logs $(SELECT)/reports
+	@rm -f $(SELECT)/logs/route_*.log
+	@for attempt in 1 2 3 4; do \
+	   echo "select_eco route: attempt $$attempt"; \
+	   if SELECT_PASS=route SELECT_ACCESS_PINS=$(SELECT_ACCESS_PINS) \
+	        $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) \
+	        -log $(SELECT)/logs/route_$$attempt.log flow/select_eco.tcl > /dev/null 2>&1; then \
+	     grep -h '^select_eco' $(SELECT)/logs/route_$$attempt.log; exit 0; \
+	   fi; \
+	   pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	          $(SELECT)/logs/route_$$attempt.log | head -1); \
+	   if [ -z "$$pin" ]; then tail -20 $(SELECT)/logs/route_$$attempt.log; exit 1; fi; \
+	   echo "select_eco route: attempt $$attempt stopped at $$pin (DRT-1231)"; \
+	   echo "$$pin" >> $(SELECT_ACCESS_PINS); \
+	 done; \
+	 echo "select_eco route: no route after four attempts"; exit 1
+
+$(SELECT)/final.stamp: $(SELECT)/select_route.odb $(SELECT_TCL) FORCE
+	$(stamp)
+
+$(SELECT)/final.odb: $(SELECT)/final.stamp
+	@mkdir -p $(SELECT)/logs
+	SELECT_PASS=final $(OPENROAD) -log $(SELECT)/logs/final.log flow/select_eco.tcl > /dev/null
+
+$(SELECT)/final.def $(SELECT)/final.v: $(SELECT)/final.odb
+
+# The technology file finds the LEFs relative to the DEF's folder
+$(SELECT)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(SELECT)
+
+$(SELECT)/final.gds: $(SELECT)/final.odb $(SELECT)/klayout.lyt
+	@mkdir -p $(SELECT)/logs
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=dcs_top \
+	  -rd in_def=$(SELECT)/final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(SELECT)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SELECT)/logs/gds.log 2>&1 || \
+	  { tail -20 $(SELECT)/logs/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+SELECT_SIGNOFF := signoff run signoff/dcs_top_select.toml
+
+# The layout checks read the ECO's database, the RTL checks its patched copy
+select-signoff: $(SELECT)/final.gds
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -k select-own-checks > build/signoff/select_own_checks.log 2>&1 & checks=$$!; \
+	 status=0; \
+	 $(MAKE) --no-print-directory select-signoff-run || status=1; \
+	 wait $$checks || status=1; \
+	 cat build/signoff/select_own_checks.log; \
+	 exit $$status
+
+select-signoff-run: $(SELECT)/final.gds $(SELECT)/1_synth.v $(SELECT)/design.json
+	$(SELECT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcs_top_select
+
+select-own-checks: $(SELECT)/final.gds
+	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift check-floorplan \
+	  FINAL_DB=$(SELECT)/final.odb FLOOR_DB=$(SELECT)/final.odb CHECKS_OUT=$(SELECT)/checks \
+	  INSERTION_REPORTS=$(SELECT)/checks/insertion SCAN_OUT=$(SELECT)/checks/scan_shift
+	$(MAKE) --no-print-directory check-rate-switch-gate \
+	  RSG_DB=$(SELECT)/final.odb RSG_OUT=$(SELECT)/checks/rate_switch_gate
+	$(MAKE) --no-print-directory select-rtl-checks
+
+# ----------------------------------------------------------------------------
+# Duty study under routed conditions
+# ----------------------------------------------------------------------------
+
+# Reads release 1.2's database and the extraction that the rate switch test
+# writes for it
+duty-study-routed: $(RSG_OUT)/sdf/slow.sdf $(RSG_OUT)/sdf/fast.sdf
+	rm -rf build/duty_routed
+	tests/duty_study/routed/run_study.sh build/duty_routed $(FLOW)/final.odb \
+	  $(RSG_OUT)/sdf/slow.spef $(RSG_OUT)/sdf/fast.spef
+
+# ----------------------------------------------------------------------------
+# Hand-off of the ECO
+# ----------------------------------------------------------------------------
+
+.PHONY: select-handoff
+
+select-handoff: $(SELECT)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(SELECT)/final.odb \
+	  HANDOFF_GDS=$(SELECT)/final.gds HANDOFF_DIR=$(SELECT)/handoff
+
+# ----------------------------------------------------------------------------
+# Duty loss and edge window of the routed ECO
+# ----------------------------------------------------------------------------
+
+# The rate switch test's extraction of the ECO's database, measured as the
+# study measures release 1.2
+SELECT_RSG := $(SELECT)/checks/rate_switch_gate
+
+select-duty: $(SELECT)/final.odb
+	$(MAKE) --no-print-directory $(SELECT_RSG)/sdf/slow.sdf $(SELECT_RSG)/sdf/fast.sdf \
+	  RSG_DB=$(SELECT)/final.odb RSG_OUT=$(SELECT_RSG)
+	@mkdir -p $(SELECT)/duty
+	@status=0; pids=""; \
+	 for corner in slow fast; do \
+	   ( set -e; \
+	     export ROUTED_DB=$(SELECT)/final.odb ROUTED_SPEF=$(SELECT_RSG)/sdf/$$corner.spef \
+	            ROUTED_CORNER=$$corner ROUTED_OUT=$(SELECT)/duty/conditions_$$corner.tcl; \
+	     openroad -no_init -no_splash -threads 2 -exit tests/duty_study/routed/conditions.tcl \
+	       > $(SELECT)/duty/conditions_$$corner.log 2>&1; \
+	     ROUTED_WINDOW=$(SELECT)/duty/window_$$corner.csv \
+	       openroad -no_init -no_splash -threads 2 -exit tests/duty_study/routed/conditions.tcl \
+	       > $(SELECT)/duty/window_$$corner.log 2>&1 ) & \
+	   pids="$$pids $$!"; \
+	 done; \
+	 for pid in $$pids; do wait $$pid || status=1; done; \
+	 if [ $$status -ne 0 ]; then tail -5 $(SELECT)/duty/*.log; exit 1; fi
+	python3 tests/duty_study/routed/summary.py window $(SELECT)/duty
