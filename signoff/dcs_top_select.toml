@@ -22,26 +22,22 @@ gds   = "$select/final.gds"
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
+  # Select cells, replaced or added beside the root buffer
   "u_clock_control.u_core_mux.u_out",
   "u_clock_control.u_core_mux.u_or",
   "u_clock_control.u_core_mux.u_scan_gate",
+  # PLL clock gates, resized to ICGx4DC, and their scan cuts
   "u_clock_control.u_gate_a.u_icg",
   "u_clock_control.u_gate_b.u_icg",
   "u_clock_control.u_gate_a.u_cut",
   "u_clock_control.u_gate_b.u_cut",
-  # Rows of the clock cluster and the four that may be cleared on either side
-  "FILLER_692_*",
-  "FILLER_693_*",
-  "FILLER_694_*",
-  "FILLER_695_*",
-  "FILLER_696_*",
-  "FILLER_697_*",
-  "FILLER_698_*",
-  "FILLER_699_*",
-  "FILLER_700_*",
-  "FILLER_701_*",
-  "FILLER_702_*",
-  "FILLER_703_*",
+  # Fill and decap taken out or resized where the new cells were legalized
+  "FILLER_694_1040", "FILLER_694_1062", "FILLER_694_1084", "FILLER_694_1106",
+  "FILLER_695_1053", "FILLER_695_1075", "FILLER_695_1097", "FILLER_695_1111",
+  "FILLER_696_1055",
+  "FILLER_697_1053", "FILLER_697_1075", "FILLER_697_1097", "FILLER_697_1111",
+  "FILLER_700_1062", "FILLER_700_1084", "FILLER_700_1106", "FILLER_700_1128",
+  "FILLER_701_1032",
 ]
 reason = "the ECO edits release 1.2's routed database: ports, pins and outline stay, and no cell moves but the select cells and the PLL clock gates, which are replaced, resized or added beside the cluster, and the fill and decap taken out around them"
 
