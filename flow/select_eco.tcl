@@ -210,6 +210,70 @@ proc add_cell {name master_name location} {
   return $inst
 }
 
+# Nets of the block whose wire has a segment on one of the layers in
+# wire_layers, or a via whose upper layer is in via_layers, that touches one
+# of the boxes {xmin ymin xmax ymax} (database units)
+proc nets_crossing {boxes wire_layers via_layers} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set layer ""
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getLayer] getName]
+        if {$layer in $via_layers && [llength $previous] == 2} {
+          set hit [touches $boxes {*}$previous {*}$previous]
+        }
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set layer [[$decoder getLayer] getName]
+        if {[llength $previous] == 2 && $layer in $wire_layers} {
+          set hit [touches $boxes {*}$previous {*}$point]
+        } elseif {$layer in $wire_layers} {
+          set hit [touches $boxes {*}$point {*}$point]
+        }
+        set previous $point
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+          $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set previous {}
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Whether the segment from (x1, y1) to (x2, y2) touches one of the boxes
+proc touches {boxes x1 y1 x2 y2} {
+  set xlo [expr {min($x1, $x2)}]
+  set xhi [expr {max($x1, $x2)}]
+  set ylo [expr {min($y1, $y2)}]
+  set yhi [expr {max($y1, $y2)}]
+  foreach box $boxes {
+    lassign $box bxlo bylo bxhi byhi
+    if {$xhi >= $bxlo && $xlo <= $bxhi && $yhi >= $bylo && $ylo <= $byhi} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set nets_before  [net_signatures]
 set cells_before [cell_signatures]
 global_route -start_incremental
@@ -348,6 +412,24 @@ dict for {name pins} [net_signatures] {
     lappend to_route $name
   }
 }
+# Wires of untouched nets that cross an edited cell on M1 or M2, or a via
+# that lands there, short or crowd the cell's pins and obstructions: the
+# resized clock gate has both on M2. Those nets are routed again as well.
+set spacing [expr {round(0.036 * $dbu)}]
+set boxes {}
+foreach inst $edited {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                      [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+}
+set crossing [nets_crossing $boxes {M1 M2} {M2 M3}]
+foreach name $crossing {
+  if {[lsearch -exact $to_route $name] < 0} {
+    lappend to_route $name
+  }
+}
+puts "select_eco edit: [llength $crossing] nets with wires across the edited cells: [join $crossing { }]"
+
 foreach name $to_route {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

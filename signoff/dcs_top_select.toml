@@ -22,24 +22,14 @@ gds   = "$select/final.gds"
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  # Select cells, replaced or added beside the root buffer
+  # The root NAND replaces the AO222 of the same name, whose site the new NOR
+  # takes, and is legalized in the row above
   "u_clock_control.u_core_mux.u_out",
-  "u_clock_control.u_core_mux.u_or",
-  "u_clock_control.u_core_mux.u_scan_gate",
-  # PLL clock gates, resized to ICGx4DC, and their scan cuts
+  # The PLL A clock gate is resized to ICGx4DC, which does not fit its old
+  # place, and is legalized in the nearest free one
   "u_clock_control.u_gate_a.u_icg",
-  "u_clock_control.u_gate_b.u_icg",
-  "u_clock_control.u_gate_a.u_cut",
-  "u_clock_control.u_gate_b.u_cut",
-  # Fill and decap taken out or resized where the new cells were legalized
-  "FILLER_694_1040", "FILLER_694_1062", "FILLER_694_1084", "FILLER_694_1106",
-  "FILLER_695_1053", "FILLER_695_1075", "FILLER_695_1097", "FILLER_695_1111",
-  "FILLER_696_1055",
-  "FILLER_697_1053", "FILLER_697_1075", "FILLER_697_1097", "FILLER_697_1111",
-  "FILLER_700_1062", "FILLER_700_1084", "FILLER_700_1106", "FILLER_700_1128",
-  "FILLER_701_1032",
 ]
-reason = "the ECO edits release 1.2's routed database: ports, pins and outline stay, and no cell moves but the select cells and the PLL clock gates, which are replaced, resized or added beside the cluster, and the fill and decap taken out around them"
+reason = "the ECO edits release 1.2's routed database: ports, pins and outline stay, the new select cells are added beside the root, and no cell of release 1.2 moves but the root and the resized PLL A clock gate"
 
 # ----------------------------------------------------------------------------
 # Modes
