@@ -84,7 +84,11 @@ $(SELECT)/final.gds: $(SELECT)/final.odb $(SELECT)/klayout.lyt
 
 SELECT_SIGNOFF := signoff run signoff/dcs_top_select.toml
 
-# The layout checks read the ECO's database, the RTL checks its patched copy
+# The layout checks read the ECO's database, the RTL checks its patched copy.
+# The floorplan check reads release 1.2's placed database, as release 1.2's
+# own checks do, since it measures utilization without fill and the sign-off
+# frozen check holds the ECO to that floorplan (ports, pins, pin order,
+# outline and placement).
 select-signoff: $(SELECT)/final.gds
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -k select-own-checks > build/signoff/select_own_checks.log 2>&1 & checks=$$!; \
@@ -99,7 +103,7 @@ select-signoff-run: $(SELECT)/final.gds $(SELECT)/1_synth.v $(SELECT)/design.jso
 
 select-own-checks: $(SELECT)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift check-floorplan \
-	  FINAL_DB=$(SELECT)/final.odb FLOOR_DB=$(SELECT)/final.odb CHECKS_OUT=$(SELECT)/checks \
+	  FINAL_DB=$(SELECT)/final.odb FLOOR_DB=$(FLOW)/detail_place.odb CHECKS_OUT=$(SELECT)/checks \
 	  INSERTION_REPORTS=$(SELECT)/checks/insertion SCAN_OUT=$(SELECT)/checks/scan_shift
 	$(MAKE) --no-print-directory check-rate-switch-gate \
 	  RSG_DB=$(SELECT)/final.odb RSG_OUT=$(SELECT)/checks/rate_switch_gate
