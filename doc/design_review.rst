@@ -110,6 +110,7 @@ held. The faults found, before and in that reading, are listed below.
    "E8", "In ``scan_shift`` the PLL legs are blocked only behind the clock gates' latches, so the PLL clocks might reach every core sink in the timer.", "minor", "Holds: with ``scan_mode`` at 1 the timer sees the enable at 0 and the gated clock at 0, so only ``scan_clk`` reaches the root.", "Timing of ``scan_shift`` in the sign-off of ``dcs_top_select``"
    "E9", "A clock gate's test enable is ORed with its enable, so a gate whose SE follows ``scan_enable`` would pass its PLL clock during shift.", "minor", "SE of both PLL gates stays on its tie-low cell. The ECO changes only the gates' masters.", "Sign-off of ``dcs_top_select`` (equivalence and ``scan_shift`` timing)"
    "E10", "The scan path to the core tree changes from an AND-OR input to two NAND stages. A later core tree moves the mean arrival of ``scan_clk``, against which the register port outputs have 5.0 ps of hold at FF in ``scan_shift``.", "serious", "The scan gate is a fast NAND, so the scan path has two short stages. Its change and the hold slack are measured on the ECO's database.", "Sign-off of ``dcs_top_select`` in ``scan_shift`` at FF, run record"
+   "E11", "The resized PLL A clock gate has pins and obstructions on M2 and is legalized under the M2 wire of ``net8695``, a net that the ECO did not touch. The router kept that wire, and LVS of the first routed ECO found the net shorted into the gate.", "serious", "The edit pass routes again every net whose wire on M1 or M2, or a via landing there, crosses an edited cell (nine nets besides the sixteen whose pins changed).", "LVS and routing of ``dcs_top_select``, run record"
 
 Mutant survivors
 ================

@@ -60,6 +60,37 @@ Pin            Frequency  Period      Use
 ``scan_clk``   100 MHz    10 ns       Both trees when ``scan_mode`` is 1
 =============  =========  ==========  ===========================================================
 
+In release 1.3 the select is two inverting stages after clock gates of ``ICGx4DC`` size
+(specification, section 13.1). Its rise and fall delays cancel only for the edge that the
+specification's driver, ``BUFx4_ASAP7_75t_R``, gives on the routed pin net, so the chip's
+clock distribution must deliver each PLL clock to ``pll_a_clk`` and ``pll_b_clk`` as that
+driver would, with the requirements below. The windows are figures of the routed ECO
+database (``runs/010_select_eco.rst``).
+
+=====================================  ====================================================
+Requirement at ``pll_a_clk``           Value
+=====================================  ====================================================
+Duty cycle at the driver's input       50%, within 0.06 ps of a half period (the FF spare)
+Rising edge at the clock gate's pin    4.0 ps faster to 1.0 ps slower than the driver's
+Falling edge at the clock gate's pin   0.5 ps faster to 2.1 ps slower than the driver's
+Both edges moved together              0.9 ps faster to 3.0 ps slower than the driver's
+=====================================  ====================================================
+
+``pll_b_clk`` has a half period of 800 ps and a phase floor of 588 ps, so its edge is
+not critical.
+
+The driver's transitions at the clock gate's pin on the routed pin net are 42.9 ps rising
+and 37.0 ps falling at SS, and 17.1 ps and 15.7 ps at FF. The windows are the narrower of
+the two corners, from ``make select-duty`` on release 1.3's extraction (the study stops at
+4 ps), and hold the loss from the pin to the core clock root under the 0.235 ps that the
+588 ps phase floor leaves. The rate switch test on release 1.3's netlist gave a shortest
+phase of 588.135 ps at SS and 588.061 ps at FF.
+
+After the ECO the core clock reaches its flops and SRAMs 290.8 to 340.5 ps (mean 312.5 ps)
+after ``pll_a_clk`` in ``func_hi`` and 289.2 to 338.9 ps (mean 311.0 ps) after
+``pll_b_clk`` in ``func_lo`` at SS, 6.4 and 6.7 ps later than in release 1.2
+(``make select-own-checks``, run 10). Neighbours balance to these figures.
+
 The two PLL clocks are asynchronous to each other, and both must run whenever the block
 is in use. The select flops have no reset, and the core clock is valid once both PLL
 clocks have run for 8 cycles of the slower one.

@@ -522,7 +522,9 @@ the select. The resized gates are one to two sites wider and are moved to the ne
 rows. No other cell moves, fill is taken out only within 3 um and one row of an edited
 cell and put back afterwards, and only the nets whose pins changed are routed again (the
 PLL pin nets, the gated clock nets, the enables, the scan clock and scan mode nets into
-the select, the root net and the new nets). Insertion changes by the same amount at every
+the select, the root net and the new nets), with every net whose wire on M1 or M2, or a
+via landing there, crosses an edited cell. The resized gate has pins and obstructions on
+M2, and a wire left across it is a short. Insertion changes by the same amount at every
 sink of a mode, so skew stays as it was, and both functional modes move by about the same
 amount, which leaves the mean difference of 1.9 ps nearly unchanged. The 15.9 ps of
 insertion margin of release 1.2 covers the +5.6 ps at SS.

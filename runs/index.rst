@@ -31,6 +31,8 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 8    3e6ee47  sign-off       +10.8       0.0        +5.0     0         0      7,723       `Slew splits and threshold swaps after the route`_
 9    239dfc3  detail route   +0.3        0.0        n/a      0         0      7,672       `The clean-checkout rebuild of release 1.1`_
 9    239dfc3  sign-off       +10.8       0.0        +5.0     0         0      7,723       `The clean-checkout rebuild of release 1.1`_
+10   74e5f09  sign-off       +10.8       0.0        +5.0     0         0      7,723       `Release 1.2 again and the select ECO`_
+10   3bef652  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.2 again and the select ECO`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
@@ -50,6 +52,10 @@ ECO (commit 8328c9a) and the new ``vt_swap`` stage (commit 3e6ee47). Its hold at
 is again the worst of every mode and corner (``scan_shift`` at FF).
 Run 9 rebuilt every stage of commit 239dfc3 from an empty build folder and came out
 byte for byte equal to run 8 through the final database.
+Run 10 rebuilt release 1.2 from an empty build folder on a faster machine, with every
+sign-off figure equal to run 9's, and then built and signed off the select ECO on its final
+database (release 1.3); its hold is the worst of every mode and corner, ``scan_shift`` at FF
+again.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
@@ -60,3 +66,4 @@ byte for byte equal to run 8 through the final database.
 .. _ECO margins and the clean-checkout rebuild: 007_run7_release.rst
 .. _Slew splits and threshold swaps after the route: 008_run8_slew.rst
 .. _The clean-checkout rebuild of release 1.1: 009_run9_clean.rst
+.. _Release 1.2 again and the select ECO: 010_select_eco.rst

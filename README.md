@@ -18,6 +18,45 @@ reads status. It is built flat in ASAP7 at 850 MHz (`func_hi`) and 625 MHz
 cells and 12 fakeram SRAMs. The routed signal wires of run 5 are drawn in
 `doc/images/dcs_top_routed.png`.
 
+## Release 1.3
+
+Release 1.3 is the select ECO on release 1.2's final database (specification, section
+13.1): the core clock select becomes a NOR and a NAND after `ICGx4DC` clock gates, with
+the scan cut at the gates' enables, so that its rise and fall delays cancel for the
+specified PLL driver. Its database was built by commit 3bef652 (`make select-eco`) in run
+10, a clean clone whose build folder started empty, after `make signoff` there had rebuilt
+release 1.2 (`runs/010_select_eco.rst`). In that clone, at commit 6b1f067, `signoff run
+signoff/dcs_top_select.toml --release` ended in **SIGNOFF PASS** with 30 check groups
+passed, the record figures included, every own check passed on the ECO's database (the
+rate switch test at 588.135 ps at SS and 588.061 ps at FF against its 588 ps floor), and
+`make -j3 select-handoff` wrote and checked every view. **Release 1.3 is signed off as a
+whole.**
+
+| Figure | Release 1.2 (run 9, run 10) | Release 1.3 (run 10) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 29 groups with `--release` | SIGNOFF PASS, 30 groups with `--release` |
+| Rate switch, shortest phase at the root, SS / FF | 581.0 / 585.7 ps (miss) | 588.135 / 588.061 ps (pass) |
+| Setup, func_hi, SS | +10.8 ps | +10.8 ps |
+| Hold, worst of every mode and corner | +5.0 ps (scan_shift, FF) | +8.8 ps (scan_shift, FF) |
+| Insertion, func_hi | 284.4 to 334.1 ps, mean 306.1 | 290.8 to 340.5 ps, mean 312.5 |
+| Insertion, func_lo | 282.5 to 332.2 ps, mean 304.3 | 289.2 to 338.9 ps, mean 311.0 |
+| Skew within core_clk | 49.7 ps | 49.7 ps |
+| Mean difference, func_hi against func_lo | 1.9 ps | 1.6 ps |
+| Frozen against release 1.2 | | 4 cells added, 0 removed, 3 resized, 2 moved, 53 nets rerouted |
+
+The floor holds only for the PLL edge that the specified driver gives at the pins: the
+integration notes state the window (0.5 ps on the early side of the falling edge at FF)
+as a requirement on the chip's clock distribution.
+
+    make select-eco        # ECO stage on build/flow/final.odb, to build/select_eco/final.gds
+    make select-signoff    # signoff run of signoff/dcs_top_select.toml and the own checks
+    make select-handoff    # views of the ECO's database into build/select_eco/handoff/
+    make select-duty       # duty loss and edge window on the ECO's extraction
+
+`make` without these targets still builds release 1.2, whose scripts and RTL the ECO does
+not change: the select change is the patch `eco/select.patch`, applied to a copy of the RTL
+that the ECO's bench, equivalence and RTL comparison read.
+
 ## Release 1.2
 
 Release 1.2 is commit 239dfc3. Its database is run 9's, which `make signoff
@@ -42,6 +81,9 @@ started empty. It rebuilt every stage from synthesis, and its final database
 is byte for byte run 8's, so every figure below is also run 8's. Its sign-off
 figures come from `signoff run --record` on its final database
 (`runs/009_run9_clean.rst`).
+Run 10 rebuilt the same commit's design from an empty build folder on a
+faster machine in 1 h 40 min, with every sign-off figure equal. The rate
+switch row gives release 1.2's miss; release 1.3 meets it (above).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,7 +101,7 @@ figures come from `signoff run --record` on its final database
 | SLVT share | <= 35% of cells | 15.03% | `make check-cell-mix`, run 9 |
 | Utilization | 53% | 53.40% (55,624 placed cells) | `make check-cell-mix`, signoff, run 9 |
 | Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 9 |
-| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.0 ps SS, 585.7 ps FF on run 9's netlist (miss); 588.235 ps on RTL | `make check-rate-switch-gate`, run 9; `make check-rate-switch` |
+| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.0 ps SS, 585.7 ps FF on run 9's netlist (miss); 588.135 ps SS, 588.061 ps FF on release 1.3's (pass); 588.235 ps on RTL | `make check-rate-switch-gate`, run 9; `make select-own-checks`, run 10; `make check-rate-switch` |
 | Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 9 |
 | Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 9 |
 | Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 9 |
@@ -76,13 +118,15 @@ built from an empty build folder at commit 239dfc3, ended in **SIGNOFF PASS**
 with 28 check groups passed: setup and hold in every mode and corner, slew,
 clocks, routing, DRC, LVS, equivalence, crossings, power and IR drop. The own
 checks pass on the same database but one. The rate switch test of the routed
-netlist misses the 588 ps phase floor (581.0 ps at SS, 585.7 ps at FF,
-`rate_switch_gate` in `signoff/pending`), so the design is **not signed off**
-as a whole.
+netlist misses the 588 ps phase floor (581.0 ps at SS, 585.7 ps at FF), so
+release 1.2 is **not signed off** as a whole. Release 1.3 is (above), and
+`signoff/pending` is empty.
 
 **RTL freeze** was declared at commit de4de3d. The one change since, the
 one-cell clock select of commit a35d0dd, has its reason from run 5's insertion
-report in `runs/006_run6_closure.rst`.
+report in `runs/006_run6_closure.rst`. Release 1.3's select is a
+functional change after the freeze, made as a patch on a copy of the RTL
+(`eco/select.patch`), with its reason in the specification, section 13.1.
 
 ## Required tools
 
@@ -99,12 +143,17 @@ This runs what CI runs on every landing: `signoff run --only
 lock,design,bench,mutants,coverage`; the flow from synthesis through detailed
 placement with `signoff run --early` on the placed database; the floorplan and
 scan target check with its three bad cases; and the four-state reset check and
-the rate switch check, each with its bad case. CI places with
+the rate switch check, each with its bad case; and for release 1.3,
+`signoff run --only lock,design,bench` of `signoff/dcs_top_select.toml` on the
+patched RTL copy, with the reset and rate switch checks on that copy and the
+rate switch check's bad case of an unsafe select. CI places with
 `PLACE_EFFORT=quick`, a global placement by wirelength alone, since none of
 these checks judges slack or congestion. The setting is part of the stage's
 stamp, so `make signoff` places again in full, and a full placement after a
 quick one gave the same databases byte for byte. A clean clone of commit
-073cddb passed `.ci/run` with an empty `HOME` in 10.1 minutes.
+073cddb passed `.ci/run` with an empty `HOME` in 10.1 minutes, and one of
+commit 74e5f09, which adds the release 1.3 checks, in 3.9 minutes on the
+faster machine of run 10.
 
 ## Sign-off
 
@@ -168,14 +217,14 @@ Each stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- The rate switch phase on the routed netlist, 581.0 ps at SS and 585.7 ps
-  at FF (run 8), in the low phase, in steady `pll_a` and in every switch; no
-  result or event was lost. The clock gate and
-  the `AO222x2` select alone lose 7.4 ps at SS and 3.3 ps at FF against the
-  0.235 ps that the floor leaves (`make duty-study`). Matched inverting pairs,
-  which were not built, lose about 1 ps with a 20 ps PLL edge and over 2 ps
-  with a 50 ps edge, so no select of kit cells holds the floor unless the PLL
-  edge at the pin is held to a few ps.
+- Release 1.2 misses the rate switch floor on its routed netlist (581.0 ps at
+  SS, 585.7 ps at FF); release 1.3 meets it. Its margin is small, 0.135 ps at
+  SS and 0.061 ps at FF, and it holds only for the specified PLL driver's edge
+  (integration notes). No test drives a change of `scan_mode`, which may
+  change only in reset (review row E5).
+- The ECO stage of run 10 reused the list of pins without access points that
+  its first, failed attempt had written into the same build folder, so its
+  route pass ran once; from an empty folder it runs twice.
 - The ECO's full route removes every wire and routes the block again (1 h 01
   min on 14 threads in run 8), because with the other wires in place the
   router found no access point for untouched scan enable pins (DRT-1231) in
