@@ -188,6 +188,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tests/checks.mk
 include tests/rate_switch_gate.mk
+include tests/scan_mode_gate.mk
 include scripts/checks.mk
 include eco/select.mk
 include flow/select_eco.mk
@@ -195,20 +196,29 @@ include flow/select_eco.mk
 SIGNOFF := signoff run signoff/dcs_top.toml
 
 # ----------------------------------------------------------------------------
-# Full sign-off
+# Full sign-off of the final design
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt as its inputs require, then the sign-off command
-# judges the layout and the own checks run on it. The own checks run even
-# when the command fails, and the target fails if either does.
-.PHONY: signoff signoff-run own-checks
+# make signoff builds and judges the final design, release 1.3: release
+# 1.2's stages to its final database (flow/backend.mk), then the select ECO
+# on it to GDS (flow/select_eco.mk), then the sign-off command on
+# signoff/dcs_top_select.toml beside the own checks of the ECO's database and
+# of its patched RTL (select-signoff). Its exit status and last lines are the
+# final design's verdict. SIGNOFF_FLAGS passes --record or --release.
+#
+# make signoff-1.2 judges release 1.2's database by signoff/dcs_top.toml with
+# release 1.2's own checks, for the record of that release; its rate switch
+# test on the routed netlist is that database's known miss.
+.PHONY: signoff signoff-1.2 signoff-run own-checks
 
 # The own checks run beside the sign-off command, whose jobs take 12 of the
-# 15 cores. SIGNOFF_FLAGS passes --record or --release.
+# 15 cores.
 SIGNOFF_JOBS  := 12
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW)/final.gds
+signoff: select-signoff
+
+signoff-1.2: $(FLOW)/final.gds
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
 	 status=0; \

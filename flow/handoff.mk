@@ -8,8 +8,10 @@
 # they stand: make handoff never rebuilds a flow stage, and it fails when
 # either is missing. Each view is checked as it is written.
 
-HANDOFF_DB  ?= $(FLOW)/final.odb
-HANDOFF_GDS ?= $(FLOW)/final.gds
+# The final design, release 1.3: the select ECO's database and GDS
+# (flow/select_eco.mk). make handoff-1.2 writes release 1.2's views.
+HANDOFF_DB  ?= build/select_eco/final.odb
+HANDOFF_GDS ?= build/select_eco/final.gds
 HANDOFF_DIR ?= build/handoff
 
 HANDOFF_STA     := sta -no_init -no_splash -exit

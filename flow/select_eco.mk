@@ -89,25 +89,39 @@ SELECT_SIGNOFF := signoff run signoff/dcs_top_select.toml
 # own checks do, since it measures utilization without fill and the sign-off
 # frozen check holds the ECO to that floorplan (ports, pins, pin order,
 # outline and placement).
+#
+# make signoff is this target. Its last lines give the verdict of the
+# sign-off command and of the own checks on the final design, release 1.3.
 select-signoff: $(SELECT)/final.gds
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -k select-own-checks > build/signoff/select_own_checks.log 2>&1 & checks=$$!; \
-	 status=0; \
-	 $(MAKE) --no-print-directory select-signoff-run || status=1; \
-	 wait $$checks || status=1; \
+	 command=PASS; own=PASS; \
+	 $(MAKE) --no-print-directory select-signoff-run || command=FAIL; \
+	 wait $$checks || own=FAIL; \
 	 cat build/signoff/select_own_checks.log; \
-	 exit $$status
+	 echo "== Final design, release 1.3 ($(SELECT)/final.odb)"; \
+	 echo "sign-off command, signoff/dcs_top_select.toml $(SIGNOFF_FLAGS): $$command"; \
+	 echo "own checks: $$own"; \
+	 test $$command = PASS && test $$own = PASS
 
 select-signoff-run: $(SELECT)/final.gds $(SELECT)/1_synth.v $(SELECT)/design.json
 	$(SELECT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dcs_top_select
 
-select-own-checks: $(SELECT)/final.gds
+# Three groups, each a target of its own, so that under make -k a failure in
+# one leaves the others to run. The gate-level group runs the rate switch and
+# scan_mode benches two at a time (each runs SS and FF side by side).
+.PHONY: select-own-layout select-own-gate
+
+select-own-checks: select-own-layout select-own-gate select-rtl-checks
+
+select-own-layout: $(SELECT)/final.gds
 	$(MAKE) --no-print-directory check-insertion check-cell-mix check-scan-shift check-floorplan \
 	  FINAL_DB=$(SELECT)/final.odb FLOOR_DB=$(FLOW)/detail_place.odb CHECKS_OUT=$(SELECT)/checks \
 	  INSERTION_REPORTS=$(SELECT)/checks/insertion SCAN_OUT=$(SELECT)/checks/scan_shift
-	$(MAKE) --no-print-directory check-rate-switch-gate \
+
+select-own-gate: $(SELECT)/final.gds
+	$(MAKE) --no-print-directory -j2 check-rate-switch-gate check-scan-mode-gate check-scan-mode-gate-bad \
 	  RSG_DB=$(SELECT)/final.odb RSG_OUT=$(SELECT)/checks/rate_switch_gate
-	$(MAKE) --no-print-directory select-rtl-checks
 
 # ----------------------------------------------------------------------------
 # Duty study under routed conditions
@@ -124,11 +138,13 @@ duty-study-routed: $(RSG_OUT)/sdf/slow.sdf $(RSG_OUT)/sdf/fast.sdf
 # Hand-off of the ECO
 # ----------------------------------------------------------------------------
 
-.PHONY: select-handoff
+# make handoff writes the views of the ECO's database, the final design, into
+# build/handoff (flow/handoff.mk); make handoff-1.2 those of release 1.2.
+.PHONY: handoff-1.2
 
-select-handoff: $(SELECT)/final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(SELECT)/final.odb \
-	  HANDOFF_GDS=$(SELECT)/final.gds HANDOFF_DIR=$(SELECT)/handoff
+handoff-1.2: $(FLOW)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(FLOW)/final.odb \
+	  HANDOFF_GDS=$(FLOW)/final.gds HANDOFF_DIR=build/handoff_1.2
 
 # ----------------------------------------------------------------------------
 # Duty loss and edge window of the routed ECO

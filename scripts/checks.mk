@@ -85,8 +85,9 @@ check-scan-shift-bad:
 # ----------------------------------------------------------------------------
 
 # doc/images/dcs_top_layout.png is generated: make layout-picture draws the
-# macros and placed cells of LAYOUT_DB with scripts/layout_image.tcl.
-LAYOUT_DB  ?= $(FINAL_DB)
+# macros and placed cells of LAYOUT_DB (by default the final design, the
+# select ECO's database) with scripts/layout_image.tcl.
+LAYOUT_DB  ?= build/select_eco/final.odb
 LAYOUT_PNG ?= doc/images/dcs_top_layout.png
 
 .PHONY: layout-picture

@@ -20,6 +20,10 @@
 # rounded to RSG_ROUND_PS (default 1 ps, 0 for none), which saves a third of
 # the run time. RSG_SWITCH_PAIRS sets the number of switches (two per pair,
 # default 2).
+#
+# RSG_BENCH names another bench in tests/ that runs on the same prepared
+# netlist (scan_mode_gate_tb for the scan_mode changes), and RSG_PLUSARGS
+# passes plusargs to it, such as +case=NAME for a bad case.
 
 set -e
 cd "$(dirname "$0")/.."
@@ -32,7 +36,14 @@ netlist=$5
 edit=$6
 
 root=u_clock_control.u_core_mux.u_out
+reg_root=u_clock_control.u_reg_mux.u_out
 pairs=${RSG_SWITCH_PAIRS:-2}
+bench=${RSG_BENCH:-rate_switch_gate_tb}
+if [ ! -s "tests/$bench.sv" ]; then
+  echo "rate_switch_gate: no bench tests/$bench.sv"
+  echo "rate_switch_gate $corner: FAIL"
+  exit 1
+fi
 case "$corner" in
   fast) column=${RSG_COLUMN:-min} ;;
   *)    column=${RSG_COLUMN:-max} ;;
@@ -90,11 +101,16 @@ cat "$log"
 # ----------------------------------------------------------------------------
 
 plain_root=$(echo "$root" | sed 's/\./__/g')
+plain_reg_root=$(echo "$reg_root" | sed 's/\./__/g')
+parameters=
+if [ "$bench" = rate_switch_gate_tb ]; then
+  parameters="-Prate_switch_gate_tb.SWITCH_PAIRS=$pairs"
+fi
 rm -f "$out/sim.vvp"
 if ! iverilog -g2012 -gspecify -o "$out/sim.vvp" \
-       -s rate_switch_gate_tb -Prate_switch_gate_tb.SWITCH_PAIRS="$pairs" \
-       "-DRSG_ROOT=dut.$plain_root.Y" \
-       tests/rate_switch_gate_tb.sv "$out/netlist.v" "$out/cells.v" \
+       -s "$bench" $parameters \
+       "-DRSG_ROOT=dut.$plain_root.Y" "-DRSG_REG_ROOT=dut.$plain_reg_root.Y" \
+       "tests/$bench.sv" "$out/netlist.v" "$out/cells.v" \
        "$out/rams_core.sv" tests/rate_switch_gate_rams.sv > "$out/build.log" 2>&1; then
   grep -v 'Timing checks are not supported' "$out/build.log" | head -20
   echo "rate_switch_gate $corner: Icarus could not build the netlist (see $out/build.log)"
@@ -105,7 +121,8 @@ built=$(date +%s)
 
 # vvp ignores SIGTERM, so the time limit kills it
 status=0
-timeout -s KILL "${RSG_TIME_LIMIT:-3600}" vvp -n "$out/sim.vvp" +progress > "$out/run.log" 2>&1 || status=$?
+timeout -s KILL "${RSG_TIME_LIMIT:-3600}" vvp -n "$out/sim.vvp" +progress ${RSG_PLUSARGS:-} \
+  > "$out/run.log" 2>&1 || status=$?
 done_at=$(date +%s)
 rm -f "$out/sim.vvp"
 
@@ -114,9 +131,13 @@ rm -f "$out/sim.vvp"
 # ----------------------------------------------------------------------------
 
 {
-  echo "CORNER $corner, SDF column $column, $((2 * pairs)) switches"
+  if [ "$bench" = rate_switch_gate_tb ]; then
+    echo "CORNER $corner, SDF column $column, $((2 * pairs)) switches"
+  else
+    echo "CORNER $corner, SDF column $column, bench $bench ${RSG_PLUSARGS:-}"
+  fi
   echo "SOURCE $netlist, $sdf"
-  grep -E "^(ERROR|FIGURE|SWITCH|CHECK)" "$out/run.log" || true
+  grep -E "^(ERROR|FIGURE|SWITCH|CHANGE|NOTE|CASE|CHECK)" "$out/run.log" || true
   echo "ARCS pll_a_clk to the root, half period 588.235 ps"
   cat "$out/arcs_pll_a.txt"
   echo "ARCS pll_b_clk to the root, half period 800 ps"
