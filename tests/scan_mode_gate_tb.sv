@@ -34,7 +34,8 @@
 // free, a change while reg_clk is high cuts a phase short. The rule puts
 // that phase in the register port's reset: a phase shorter than reg_clk's
 // that ends while reg_rst_n is high fails the bench, and one inside the reset
-// is printed on a NOTE line.
+// is printed on a NOTE line. Short means 50 ps under reg_clk's half period,
+// so that the mux's own duty distortion does not count.
 //
 // +case=exit_scan_clk_high is the bad case: in the first round scan_mode is
 // lowered while scan_clk is still high, EXIT_EARLY ps before a PLL A rising
@@ -66,6 +67,8 @@ module scan_mode_gate_tb;
   localparam realtime SWITCH_TOLERANCE = 0.01;
   localparam realtime EXIT_EARLY       = 150.0;
   localparam realtime SCAN_HIGH_EARLY  = 300.0;
+  // The register tree's test mux moves its phases by a few ps (7 ps at SS)
+  localparam realtime REG_RUNT         = REG_HALF - 50.0;
   localparam realtime TIME_LIMIT       = 5000000.0;
   localparam realtime PROGRESS_STEP    = 50000.0;
 
@@ -185,7 +188,7 @@ module scan_mode_gate_tb;
   task automatic error(input string text);
     begin
       errors = errors + 1;
-      if (errors <= 30)
+      if (errors <= 200)
         $display("ERROR %0.3f ps: %0s", $realtime, text);
     end
   endtask
@@ -322,7 +325,7 @@ module scan_mode_gate_tb;
     scan_rises = scan_rises + 1;
 
   always @(reg_root) begin
-    if (measuring && reg_seen && $realtime - reg_last < REG_HALF - 1.0 && reg_rst_n !== 1'b0)
+    if (measuring && reg_seen && $realtime - reg_last < REG_RUNT && reg_rst_n !== 1'b0)
       error($sformatf("runt at the register tree root out of reset: a phase of %0.3f ps",
                       $realtime - reg_last));
     if (measuring && reg_seen && window >= 0) begin
@@ -516,7 +519,7 @@ module scan_mode_gate_tb;
         error($sformatf("runt at the root in %0s: low phase of %0.3f ps at %0.3f ps, shorter than the steady phases of %0s and %0s (%0.3f ps)",
                         window_name(w), min_low[w], at_low[w], clock_name(clock_before[w]),
                         clock_name(clock_after[w]), ref_low));
-      if (reg_min[w] < REG_HALF - 1.0)
+      if (reg_min[w] < REG_RUNT)
         $display("NOTE register tree root: a phase of %0.3f ps at %0.3f ps in %0s, in the register port's reset (reg_clk and scan_clk have %0.1f ps)",
                  reg_min[w], reg_min_at[w], window_name(w), REG_HALF);
       if (min_high[w] < shortest_change_high)
