@@ -238,6 +238,7 @@ module scan_mode_gate_tb;
 
   bit      measuring = 1'b0;
   bit      seen_edge = 1'b0;
+  bit      seen_rise = 1'b0;
   realtime last_edge = 0.0;
   realtime last_rise = 0.0;
   realtime width;
@@ -257,6 +258,7 @@ module scan_mode_gate_tb;
   // Root periods out of scan_mode that are not the selected PLL's
   integer  wrong_periods = 0;
   integer  expect_pll = -1;
+  realtime first_wrong = 0.0;
 
   bit      reg_seen  = 1'b0;
   realtime reg_last  = 0.0;
@@ -309,13 +311,16 @@ module scan_mode_gate_tb;
     end
     if (measuring && core_clk == 1'b1) begin
       root_rises = root_rises + 1;
-      if (seen_edge && expect_pll >= 0) begin
-        if (expect_pll == 0 && ($realtime - last_rise < 1176.0 || $realtime - last_rise > 1177.0))
+      if (seen_rise && expect_pll >= 0) begin
+        if ((expect_pll == 0 && ($realtime - last_rise < 1176.0 || $realtime - last_rise > 1177.0)) ||
+            (expect_pll == 1 && ($realtime - last_rise < 1599.9 || $realtime - last_rise > 1600.1))) begin
           wrong_periods = wrong_periods + 1;
-        if (expect_pll == 1 && ($realtime - last_rise < 1599.9 || $realtime - last_rise > 1600.1))
-          wrong_periods = wrong_periods + 1;
+          if (wrong_periods == 1)
+            first_wrong = $realtime;
+        end
       end
       last_rise = $realtime;
+      seen_rise = 1'b1;
     end
     last_edge = $realtime;
     seen_edge = measuring;
@@ -534,7 +539,8 @@ module scan_mode_gate_tb;
       error($sformatf("runt at the root: %0d PLL phases under %0.3f ps, shortest %0.3f ps at %0.3f ps",
                       short_floor, PHASE_FLOOR, short_floor_width, short_floor_at));
     if (wrong_periods != 0)
-      error($sformatf("%0d root periods out of scan_mode are not the selected PLL's", wrong_periods));
+      error($sformatf("%0d root periods out of scan_mode are not the selected PLL's, the first ending at %0.3f ps",
+                      wrong_periods, first_wrong));
 
     $display("FIGURE scan_mode_gate_changes %0d", 2 * ROUNDS);
     $display("FIGURE scan_mode_gate_change_min_high_ps %0.3f", shortest_change_high);
