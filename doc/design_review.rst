@@ -104,13 +104,31 @@ held. The faults found, before and in that reading, are listed below.
    "E2", "The studied NOR2 and inverter have no scan leg. A NOR3, a NAND2 second stage or an AO22 after the pair each change the balance by up to 3 ps, and a cut in the synchronizer request lets two clocks reach the root for three cycles.", "serious", "The study's netlists carry the scan leg (NOR3 and inverter, NOR2 and NAND2, NOR2 and AOI21 or OAI21). The PLL legs are cut at the clock gates' enables, after the synchronizers.", "``make duty-study-routed``, ``make select-rtl-checks``, scan shift check on the ECO's database"
    "E3", "The constraints, the rate switch test and the insertion check find the root by the name ``u_core_mux.u_out``.", "serious", "The root NAND keeps the name ``u_clock_control.u_core_mux.u_out``.", "Sign-off of ``dcs_top_select``, ``make select-own-checks``"
    "E4", "The resized clock gates are wider than ``ICGx1``, and legalizing new cells moves neighbours or fill, which the placement keep of ``[frozen]`` fails.", "minor", "Every other cell is locked while the new cells are legalized. The gates, the select cells and the fill taken out are named in ``except`` with their reasons.", "``frozen`` check of ``dcs_top_select``"
-   "E5", "``scan_mode`` acts on the clock gates' enables and on the root without synchronization. Lowered within a gate's setup window before a PLL edge, or raised while ``scan_clk`` is high, it can give a runt pulse at the root, and for the last PLL high phase after it rises both legs can reach the root.", "serious", "None in the logic. Release 1.2's AND-OR select has the same property. ``scan_mode`` is static, and it may change only while ``core_rst_n`` is asserted and ``scan_clk`` is low, which the interface document now states. The flops use their resets synchronously, so a runt edge in reset leaves them in reset.", "Found by reading the plan. No test drives a change of ``scan_mode``"
+   "E5", "``scan_mode`` acts on the clock gates' enables and on the root without synchronization. Lowered within a gate's setup window before a PLL edge, or raised while ``scan_clk`` is high, it can give a runt pulse at the root, and for the last PLL high phase after it rises both legs can reach the root.", "serious", "None in the logic. Release 1.2's AND-OR select has the same property. ``scan_mode`` is static, and it may change only while ``core_rst_n`` and ``reg_rst_n`` are asserted and ``scan_clk`` is low, which the interface document states (row H5). The flops use their resets synchronously, so a runt edge in reset leaves them in reset.", "Found by reading the plan. ``make check-scan-mode-gate`` on the ECO's routed netlist (row H4). The gate's setup window itself cannot be shown, because the simulation's latch has none"
    "E6", "The floor leaves 0.223 ps at SS. A duty error of 0.25 ps at ``pll_a_clk``, or a difference of 0.56% between the rise and fall derates on the 40 ps from the pin to the root, shortens a phase below 588 ps. The window was first computed against 0.24 ps.", "serious", "None in the block. The floor holds for the specified driver and a 50% clock at its input, as the specification measures it on the netlist with SDF. The integration notes give the edge window for each edge, corrected to 0.235 ps, and require an exact duty cycle at the pin.", "``make duty-study-routed``, window on the ECO's database (run record)"
    "E7", "Loss, window and insertion come from release 1.2's parasitics, while the ECO moves the gates and routes the gated clock nets, the root net and a new net between the stages again. With 0.144 ps of loss at a 0.3 fF first-stage wire, the window on one side shrinks to 0.8 ps.", "serious", "The ECO's database is extracted and measured again, with the window taken on its own parasitics, and the rate switch test runs on its netlist. The published figures come from that run.", "Run record of the ECO"
    "E8", "In ``scan_shift`` the PLL legs are blocked only behind the clock gates' latches, so the PLL clocks might reach every core sink in the timer.", "minor", "Holds: with ``scan_mode`` at 1 the timer sees the enable at 0 and the gated clock at 0, so only ``scan_clk`` reaches the root.", "Timing of ``scan_shift`` in the sign-off of ``dcs_top_select``"
    "E9", "A clock gate's test enable is ORed with its enable, so a gate whose SE follows ``scan_enable`` would pass its PLL clock during shift.", "minor", "SE of both PLL gates stays on its tie-low cell. The ECO changes only the gates' masters.", "Sign-off of ``dcs_top_select`` (equivalence and ``scan_shift`` timing)"
    "E10", "The scan path to the core tree changes from an AND-OR input to two NAND stages. A later core tree moves the mean arrival of ``scan_clk``, against which the register port outputs have 5.0 ps of hold at FF in ``scan_shift``.", "serious", "The scan gate is a fast NAND, so the scan path has two short stages. Its change and the hold slack are measured on the ECO's database.", "Sign-off of ``dcs_top_select`` in ``scan_shift`` at FF, run record"
    "E11", "The resized PLL A clock gate has pins and obstructions on M2 and is legalized under the M2 wire of ``net8695``, a net that the ECO did not touch. The router kept that wire, and LVS of the first routed ECO found the net shorted into the gate.", "serious", "The edit pass routes again every net whose wire on M1 or M2, or a via landing there, crosses an edited cell (nine nets besides the sixteen whose pins changed).", "LVS and routing of ``dcs_top_select``, run record"
+
+Review of the release 1.3 hand-off
+==================================
+
+Release 1.3 was read as a block owner hands it over: the command that rebuilds it, the
+documents that describe it and the rules that its users must keep. The cases found are
+listed below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "H1", "The verdict of release 1.3 rested on an ECO stage run again from its edit pass in a reused build folder, and on sign-off at three commits, while ``make signoff`` built and judged release 1.2 alone.", "serious", "``make signoff`` builds release 1.2's stages, the ECO from its own build folder and the sign-off and own checks of the ECO's database, and its last lines give the final design's verdict. ``make handoff`` writes release 1.3's views.", "Run 12, from an empty build folder at one commit"
+   "H2", "The README opened with release 1.2's figures and picture.", "moderate", "The README opens with release 1.3's figures from run 11 and a picture of its database.", "README"
+   "H3", "The specification said that every cell on the clock path is SLVT, while the select's NOR is LVT. Its balance against the SLVT gate and NAND assumes that the flavours track within a corner, which nothing in the block checks. ``NOR2x1p5`` and ``NAND2x1p5`` are on the platform's don't-use list.", "moderate", "The specification states the exception and the assumption. The README lists both among the open items.", "Specification, section 16"
+   "H4", "No test drove a change of ``scan_mode`` (row E5).", "moderate", "A bench on the routed netlist with SDF changes ``scan_mode`` in four rounds, in both phases of each PLL and a few ps before its edge, and measures every phase at the core root. A bad case lowers ``scan_mode`` with ``scan_clk`` high 150 ps before a PLL edge and must fail on the runt.", "``make check-scan-mode-gate``, ``make check-scan-mode-gate-bad``, run 12"
+   "H5", "The register tree's test mux is an AND-OR cell without a clock gate. A change of ``scan_mode`` while ``reg_clk`` runs cuts a phase at the register tree root short (536.3 ps at SS on release 1.3's netlist), and the rule named only ``core_rst_n``.", "serious", "The rule now requires ``reg_rst_n`` asserted as well, so the short phase falls in the register port's reset. The bench fails on a short phase out of that reset, and a second bad case leaves ``reg_rst_n`` high.", "``make check-scan-mode-gate``, bad case ``reg_out_of_reset``, run 12"
+   "H6", "On release 1.2's netlist the same legal changes give runts at the core root: a high phase of 234.5 ps at SS when ``scan_mode`` rises 200 ps after a PLL A edge, since the AND-OR select cuts the PLL leg without a clock gate, and phases of 482.3 to 785.3 ps on the exits to ``pll_b``.", "moderate", "None for release 1.2, which release 1.3 replaces. The runts fall in the core reset that the rule requires. Release 1.3 cuts the PLL legs at the gates' enables and gives no runt.", "The bench run by hand on release 1.2's netlist from run 11 (run record)"
 
 Mutant survivors
 ================

@@ -260,6 +260,13 @@ Shift           1              1                ``scan_clk``          ``scan_shi
 Capture         1              0                ``scan_clk``          None
 ==============  =============  ===============  ====================  =======================
 
+``scan_mode`` must change only while ``core_rst_n`` and ``reg_rst_n`` are asserted and
+``scan_clk`` is low. The core clock select then gives no phase at the core root shorter
+than the clocks on either side of the change. The register tree's test mux has no clock
+gate, so a change while ``reg_clk`` is high gives a short phase at the register tree, which
+the register port's reset absorbs. A change with ``scan_clk`` high gives a runt at the core
+root. ``make check-scan-mode-gate`` simulates both on the routed netlist with SDF.
+
 Power
 =====
 

@@ -27,7 +27,9 @@ Port             Edge  Dir  Width  Clock         Reset  Function
 ``core_rst_n``   N     in   1      async                Reset of the core domain, active low
 ``reg_rst_n``    S     in   1      async                Reset of the register port, active low
 ``scan_mode``    N     in   1      static               1 in test. Puts ``scan_clk`` on both trees and
-                                                        bypasses the reset synchronizers.
+                                                        bypasses the reset synchronizers. Changes only
+                                                        while ``core_rst_n`` and ``reg_rst_n`` are
+                                                        asserted and ``scan_clk`` is low.
 ``scan_enable``  N     in   1      static               1 while the scan chains shift
 ``scan_in``      N     in   8      ``scan_clk``         Input of scan chain k on bit k
 ``scan_out``     N     out  8      ``scan_clk``  none   Output of scan chain k on bit k

@@ -514,7 +514,10 @@ FF        0.041      −2.4 to +3.4  −4.0 to +2.9   −1.3 to +1.9  −1.8
 
 ``scan_mode`` acts on the clock gates' enables and on the root without synchronization,
 as it did on the AND-OR select of release 1.2. It is a static input and may change only
-while ``core_rst_n`` is asserted and ``scan_clk`` is low. The test enables (SE) of both PLL
+while ``core_rst_n`` and ``reg_rst_n`` are asserted and ``scan_clk`` is low. The register
+tree's test mux is an AND-OR cell without a clock gate, so a change while ``reg_clk`` is
+high cuts a phase of the register tree short. That phase then falls in the register
+port's reset. The test enables (SE) of both PLL
 gates stay on their tie-low cells.
 
 The new cells are placed beside the root buffer, in the fill and decap of the rows around
@@ -631,8 +634,20 @@ beside the pin, so that the SRAMs are sinks of the register tree like the flops.
 registers are balanced to within 30 ps of the mean arrival. The select synchronizers hang
 on their own buffers at each clock pin, away from the path into the clock gates.
 
-Every cell on the clock path (clock gates, select, test mux, tree buffers) is SLVT. These
-cells are few, so the SLVT share stays far below 35%.
+Every cell on the clock path (clock gates, select, test mux, tree buffers) is SLVT, with
+one exception in release 1.3. These cells are few, so the SLVT share stays far below 35%.
+The select ECO's NOR (``u_core_mux.u_or``) is ``NOR2x1p5_ASAP7_75t_L``, an LVT cell,
+because the duty study found no SLVT first stage that cancels the rise and fall delays of
+the SLVT clock gate and root NAND as closely. The balance therefore assumes that the LVT
+and SLVT cells track each other within a corner, as the kit's corner libraries are
+characterized. No check in the block measures a skew between the two flavours, and a
+flavour shift of the NOR alone moves the duty cycle at the root.
+
+The platform bars the fractional drive strengths (``*x1p*``, ``*xp*``) and the ICG cells
+from the flow's own sizing and repair, to ease routing congestion. The clock gates,
+``NOR2x1p5`` and ``NAND2x1p5`` are instantiated by name in the RTL or placed by the ECO,
+so the bar does not reach them. They are few, their pins were routed without violations,
+and DRC and LVS of sign-off pass on them.
 
 The insertion is budgeted at SS with the late derate of 5%, from the clock pin to the
 latest flop or SRAM clock pin, on extracted parasitics. The budget below splits the path
