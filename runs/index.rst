@@ -33,6 +33,8 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 9    239dfc3  sign-off       +10.8       0.0        +5.0     0         0      7,723       `The clean-checkout rebuild of release 1.1`_
 10   74e5f09  sign-off       +10.8       0.0        +5.0     0         0      7,723       `Release 1.2 again and the select ECO`_
 10   3bef652  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.2 again and the select ECO`_
+11   84c3936  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.3 through one make signoff`_
+12   ad2c805  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.3 through one make signoff`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
@@ -56,6 +58,12 @@ Run 10 rebuilt release 1.2 from an empty build folder on a faster machine, with 
 sign-off figure equal to run 9's, and then built and signed off the select ECO on its final
 database (release 1.3); its hold is the worst of every mode and corner, ``scan_shift`` at FF
 again.
+Runs 11 and 12 are ``make signoff`` through the select ECO, each from an empty build folder.
+Run 11's own checks failed on two faults of the new ``scan_mode`` bench, and run 12, at the
+commit that fixed them, passed and is release 1.3 of record. Both rebuilt release 1.2 and
+the ECO with run 10's figures, and hold is again the worst of every mode and corner.
+The hold buffers, the core skew and the select ECO's route on these databases are measured
+in `Study of hold buffers, core skew and the ECO route`_.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
@@ -67,3 +75,5 @@ again.
 .. _Slew splits and threshold swaps after the route: 008_run8_slew.rst
 .. _The clean-checkout rebuild of release 1.1: 009_run9_clean.rst
 .. _Release 1.2 again and the select ECO: 010_select_eco.rst
+.. _Release 1.3 through one make signoff: 011_release_1_3_chain.rst
+.. _Study of hold buffers, core skew and the ECO route: 012_respin_study.rst

@@ -1,11 +1,5 @@
 # Montalcino-DCS event scheduler (`dcs_top`)
 
-![dcs_top layout, run 8: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
-
-The picture shows the 12 SRAM macros and the placed cells of run 8's final
-database with the routing hidden. Run 9 rebuilt that database byte for byte.
-`make layout-picture` draws it with `scripts/layout_image.tcl`.
-
 `dcs_top` is the dynamic-circuit event scheduler of a qubit control chip. It
 takes one 64-bit measurement result per cycle from the readout discriminator
 (west), runs a four-lane coprocessor step on it, looks the syndrome up in two
@@ -14,119 +8,81 @@ SRAMs, keeps each channel's pending events in a time-ordered window, and issues
 up to one event per channel per cycle to the pulse generators (east). A
 request/acknowledge register port on `reg_clk` (south) loads the tables and
 reads status. It is built flat in ASAP7 at 850 MHz (`func_hi`) and 625 MHz
-(`func_lo`), with a scan mode (`scan_shift`) on the same layout: about 55,000
-cells and 12 fakeram SRAMs. The routed signal wires of run 5 are drawn in
-`doc/images/dcs_top_routed.png`.
+(`func_lo`), with a scan mode (`scan_shift`) on the same layout: about 55,600
+cells and 12 fakeram SRAMs.
+
+![dcs_top release 1.3, run 12: SRAM macros and placed cells](doc/images/dcs_top_layout.png)
+
+The picture shows the 12 SRAM macros and the placed cells of release 1.3's
+final database from run 12, with the routing hidden. `make layout-picture`
+draws it with `scripts/layout_image.tcl`.
 
 ## Release 1.3
 
-Release 1.3 is the select ECO on release 1.2's final database (specification, section
-13.1): the core clock select becomes a NOR and a NAND after `ICGx4DC` clock gates, with
-the scan cut at the gates' enables, so that its rise and fall delays cancel for the
-specified PLL driver. Its database was built by commit 3bef652 (`make select-eco`) in run
-10, a clean clone whose build folder started empty, after `make signoff` there had rebuilt
-release 1.2 (`runs/010_select_eco.rst`). In that clone, at commit 6b1f067, `signoff run
-signoff/dcs_top_select.toml --release` ended in **SIGNOFF PASS** with 30 check groups
-passed, the record figures included, every own check passed on the ECO's database (the
-rate switch test at 588.135 ps at SS and 588.061 ps at FF against its 588 ps floor), and
-`make -j3 select-handoff` wrote and checked every view. **Release 1.3 is signed off as a
-whole.**
-
-| Figure | Release 1.2 (run 9, run 10) | Release 1.3 (run 10) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 29 groups with `--release` | SIGNOFF PASS, 30 groups with `--release` |
-| Rate switch, shortest phase at the root, SS / FF | 581.0 / 585.7 ps (miss) | 588.135 / 588.061 ps (pass) |
-| Setup, func_hi, SS | +10.8 ps | +10.8 ps |
-| Hold, worst of every mode and corner | +5.0 ps (scan_shift, FF) | +8.8 ps (scan_shift, FF) |
-| Insertion, func_hi | 284.4 to 334.1 ps, mean 306.1 | 290.8 to 340.5 ps, mean 312.5 |
-| Insertion, func_lo | 282.5 to 332.2 ps, mean 304.3 | 289.2 to 338.9 ps, mean 311.0 |
-| Skew within core_clk | 49.7 ps | 49.7 ps |
-| Mean difference, func_hi against func_lo | 1.9 ps | 1.6 ps |
-| Frozen against release 1.2 | | 4 cells added, 0 removed, 3 resized, 2 moved, 53 nets rerouted |
-
-The floor holds only for the PLL edge that the specified driver gives at the pins: the
-integration notes state the window (0.5 ps on the early side of the falling edge at FF)
-as a requirement on the chip's clock distribution.
-
-    make select-eco        # ECO stage on build/flow/final.odb, to build/select_eco/final.gds
-    make select-signoff    # signoff run of signoff/dcs_top_select.toml and the own checks
-    make select-handoff    # views of the ECO's database into build/select_eco/handoff/
-    make select-duty       # duty loss and edge window on the ECO's extraction
-
-`make` without these targets still builds release 1.2, whose scripts and RTL the ECO does
-not change: the select change is the patch `eco/select.patch`, applied to a copy of the RTL
-that the ECO's bench, equivalence and RTL comparison read.
-
-## Release 1.2
-
-Release 1.2 is commit 239dfc3. Its database is run 9's, which `make signoff
-SIGNOFF_FLAGS=--record` built at that commit in a clean clone whose build
-folder started empty. In that clone, `make handoff` wrote and checked every
-view (150 checks, 9 minutes at `-j3`), and `signoff run signoff/dcs_top.toml
---release` ended in **SIGNOFF PASS** with 29 check groups passed, the record
-figures included. The rate switch test of the routed netlist, an own check,
-still misses its floor, so the release is not signed off as a whole (Status,
-below).
-
-Release 1.1 (commit 58eba67, run 8) holds the same database, which run 8 had
-built from run 7's stages through the detailed route. Release 1.0 (commit
-715a741, run 7) ended in SIGNOFF FAIL on one slew pin at FF, which run 8
-closed.
+Release 1.3 is commit ad2c805. It is release 1.2's routed design with the
+select ECO (specification, section 13.1): the core clock select becomes a NOR
+and a NAND after `ICGx4DC` clock gates, with the scan cut at the gates'
+enables, so that its rise and fall delays cancel for the specified PLL driver.
+In run 12, a fresh clone of that commit whose build folder started empty,
+`make signoff SIGNOFF_FLAGS=--record` built release 1.2's stages, the ECO and
+its GDS, and ended in **SIGNOFF PASS** with 29 check groups passed and
+every own check passing on the ECO's database. `signoff run
+signoff/dcs_top_select.toml --release` then passed with 30 (the record check 19 of 19) groups, and
+`make handoff` wrote and checked every view (`runs/011_release_1_3_chain.rst`).
+**Release 1.3 is signed off.**
 
 ## Targets and measured results
 
-Each figure names the run or check that made it. Run 9 is `make signoff
-SIGNOFF_FLAGS=--record` at commit 239dfc3 in a clean clone whose build folder
-started empty. It rebuilt every stage from synthesis, and its final database
-is byte for byte run 8's, so every figure below is also run 8's. Its sign-off
-figures come from `signoff run --record` on its final database
-(`runs/009_run9_clean.rst`).
-Run 10 rebuilt the same commit's design from an empty build folder on a
-faster machine in 1 h 40 min, with every sign-off figure equal. The rate
-switch row gives release 1.2's miss; release 1.3 meets it (above).
+Every figure is release 1.3's, from run 12. The sign-off figures come from
+its `signoff run --record`, the others from the own checks that `make
+signoff` runs on the same database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +10.8 ps SS, +314.0 TT, +394.8 FF | signoff, run 9 |
-| core_clk setup, func_lo | slack >= 0 at 1600 ps | +434.3 ps SS, +593.1 TT, +650.4 FF | signoff, run 9 |
-| Hold, functional modes | slack >= 0 | +27.1 ps SS, +15.9 TT, +8.9 FF | signoff, run 9 |
-| Hold, scan_shift | slack >= 0 | +16.4 ps SS, +15.9 TT, +5.0 FF | signoff, run 9 |
-| Setup, scan_shift | slack >= 0 | +960.5 ps SS | signoff, run 9 |
-| Insertion, pin to every flop and SRAM | <= 350 ps | 284.4 to 334.1 ps func_hi, 282.5 to 332.2 ps func_lo | `make check-insertion`, run 9 |
-| Skew within core_clk | <= 80 ps | 49.7 ps | `make check-insertion`, run 9 |
-| Mean insertion, func_hi against func_lo | <= 20 ps | 1.9 ps (306.1 and 304.3 ps) | `make check-insertion`, run 9 |
-| Port registers from the mean arrival | <= 30 ps | within the limit | signoff clocks, run 9 |
+| core_clk setup, func_hi (5% OCV, 35 ps) | slack >= 0 at 1176.47 ps | +10.8 ps SS, +314.0 TT, +394.1 FF | signoff |
+| core_clk setup, func_lo | slack >= 0 at 1600 ps | +434.3 ps SS, +589.3 TT, +649.3 FF | signoff |
+| Hold, functional modes | slack >= 0 | +24.8 ps SS, +15.9 TT, +8.9 FF | signoff |
+| Hold, scan_shift | slack >= 0 | +15.7 ps SS, +15.9 TT, +8.8 FF | signoff |
+| Setup, scan_shift | slack >= 0 | +1023.4 ps SS | signoff |
+| Insertion, pin to every flop and SRAM | <= 350 ps | 290.8 to 340.5 ps func_hi, 289.2 to 338.9 ps func_lo | `make check-insertion` |
+| Skew within core_clk | <= 80 ps | 49.7 ps | `make check-insertion` |
+| Mean insertion, func_hi against func_lo | <= 20 ps | 1.6 ps (312.5 and 311.0 ps) | `make check-insertion` |
+| Port registers from the mean arrival | <= 30 ps | 10.8 ps core_clk, 4.4 ps reg_clk, at SS | signoff clocks |
 | Loop latency, port to port | <= 10 cycles | 9 cycles | signoff bench, `test=workload` |
 | Sustained rate | 1 result and 8 events per cycle | 1.000 and 8.000 | signoff bench, `test=workload` |
-| SLVT share | <= 35% of cells | 15.03% | `make check-cell-mix`, run 9 |
-| Utilization | 53% | 53.40% (55,624 placed cells) | `make check-cell-mix`, signoff, run 9 |
-| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals, run 9 |
-| Rate switch, shortest phase at the core clock root | >= 588 ps | 581.0 ps SS, 585.7 ps FF on run 9's netlist (miss); 588.135 ps SS, 588.061 ps FF on release 1.3's (pass); 588.235 ps on RTL | `make check-rate-switch-gate`, run 9; `make select-own-checks`, run 10; `make check-rate-switch` |
-| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing, run 9 |
-| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff, run 9 |
-| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir, run 9 |
-| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power, run 9 |
-| Slew | <= 320 ps | no pin over the limit | signoff electrical, run 9 |
-| Scan shift | all chains | all 8 chains | `make check-scan-shift`, run 9 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, run 9 |
-| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage, run 9 |
+| SLVT share | <= 35% of cells | 15.04% | `make check-cell-mix` |
+| Utilization | 53% | 53.41% (55,628 placed cells) | `make check-cell-mix`, signoff |
+| Outline | die 29,225 to 29,226 um2 | core 146.34 x 190.08 um, die 150.40 x 194.32 um (29,225.7 um2) | signoff goals |
+| Rate switch, shortest phase at the core clock root | >= 588 ps | 588.135 ps SS, 588.061 ps FF on the routed netlist with SDF; 588.235 ps on RTL | `make check-rate-switch-gate`, `make select-check-rate-switch` |
+| `scan_mode` entry and exit, shortest phase at the core root | no runt | 588.135 ps SS, 588.061 ps FF (the PLL's own phase); the bad case's 146.4 ps runt is caught | `make check-scan-mode-gate` and its bad cases |
+| Routing layers | signals M2 to M7, M8 and M9 power | met | signoff routing |
+| Router violations, DRC, LVS | none | 0, DRC and LVS pass | signoff |
+| Static IR drop | <= 3% per rail | 1.39% (9.7 mV) | signoff ir |
+| Power, workload at TT | | 75.1 mW (61.1 mW SRAMs) | signoff power |
+| Slew | <= 320 ps | no pin over the limit, worst 257.7 ps at FF | signoff electrical |
+| Scan shift | all chains | all 8 chains | `make check-scan-shift` |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | 98.7% lines, 96.9% branches | signoff coverage |
+| Frozen against release 1.2 | ports, pins, pin order, outline, placement | 4 cells added, 0 removed, 3 resized, 2 moved (listed), 53 nets rerouted | signoff frozen |
 
-## Status
+## Earlier releases
 
-The recorded full `signoff run --record` of run 9's routed database and GDS,
-built from an empty build folder at commit 239dfc3, ended in **SIGNOFF PASS**
-with 28 check groups passed: setup and hold in every mode and corner, slew,
-clocks, routing, DRC, LVS, equivalence, crossings, power and IR drop. The own
-checks pass on the same database but one. The rate switch test of the routed
-netlist misses the 588 ps phase floor (581.0 ps at SS, 585.7 ps at FF), so
-release 1.2 is **not signed off** as a whole. Release 1.3 is (above), and
-`signoff/pending` is empty.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.3 (first build) | 6b1f067 | 10 | SIGNOFF PASS with `--release`, own checks passed; the ECO stage ran again from its edit pass in a reused build folder, and sign-off ran at three commits |
+| 1.2 | 239dfc3 | 9 | SIGNOFF PASS with `--release`; the rate switch test on the routed netlist missed its floor (581.0 ps at SS, 585.7 ps at FF), so not signed off as a whole |
+| 1.1 | 58eba67 | 8 | As release 1.2, on the same database |
+| 1.0 | 715a741 | 7 | SIGNOFF FAIL on one slew pin at FF |
 
-**RTL freeze** was declared at commit de4de3d. The one change since, the
-one-cell clock select of commit a35d0dd, has its reason from run 5's insertion
-report in `runs/006_run6_closure.rst`. Release 1.3's select is a
-functional change after the freeze, made as a patch on a copy of the RTL
-(`eco/select.patch`), with its reason in the specification, section 13.1.
+`make signoff-1.2` still judges release 1.2's final database by
+`signoff/dcs_top.toml` with its own checks, and `make handoff-1.2` writes its
+views. Runs 11 and 12 rebuilt that database with the figures of runs 9 and 10.
+
+RTL freeze was declared at commit de4de3d. The one change since, the one-cell
+clock select of commit a35d0dd, has its reason in
+`runs/006_run6_closure.rst`. Release 1.3's select is a functional change
+after the freeze, made as a patch on a copy of the RTL (`eco/select.patch`),
+with its reason in the specification, section 13.1.
 
 ## Required tools
 
@@ -139,55 +95,66 @@ the project's sign-off and is not part of this repository.
 
     make -j3 ci
 
-This runs what CI runs on every landing: `signoff run --only
-lock,design,bench,mutants,coverage`; the flow from synthesis through detailed
-placement with `signoff run --early` on the placed database; the floorplan and
-scan target check with its three bad cases; and the four-state reset check and
-the rate switch check, each with its bad case; and for release 1.3,
-`signoff run --only lock,design,bench` of `signoff/dcs_top_select.toml` on the
-patched RTL copy, with the reset and rate switch checks on that copy and the
-rate switch check's bad case of an unsafe select. CI places with
-`PLACE_EFFORT=quick`, a global placement by wirelength alone, since none of
-these checks judges slack or congestion. The setting is part of the stage's
-stamp, so `make signoff` places again in full, and a full placement after a
-quick one gave the same databases byte for byte. A clean clone of commit
-073cddb passed `.ci/run` with an empty `HOME` in 10.1 minutes, and one of
-commit 74e5f09, which adds the release 1.3 checks, in 3.9 minutes on the
-faster machine of run 10.
+This runs what CI runs on every landing. For release 1.2's RTL and flow it
+runs `signoff run --only lock,design,bench,mutants,coverage`, the flow from
+synthesis through detailed placement with `signoff run --early` on the placed
+database, the floorplan and scan target check with its three bad cases, and
+the four-state reset check and the rate switch check, each with its bad case.
+For release 1.3 it runs `signoff run --only lock,design,bench` of
+`signoff/dcs_top_select.toml` on the patched RTL copy, with the reset and rate
+switch checks on that copy and the rate switch check's bad case of an unsafe
+select. CI places with `PLACE_EFFORT=quick`, a global placement by wirelength
+alone, since none of these checks judges slack or congestion. The setting is
+part of the stage's stamp, so `make signoff` places again in full.
+
+CI builds no routed netlist, so it leaves out every check that needs one: the
+rate switch and `scan_mode` benches with SDF, the insertion, cell mix and scan
+shift checks, and the full sign-off. `make signoff` runs them. A clean clone
+of commit @CICOMMIT@ passed `.ci/run` with an empty `HOME` in @CITIME@.
 
 ## Sign-off
 
     make signoff
 
-rebuilds every stage that its inputs require, to the GDS, runs the full
-`signoff run` into `build/signoff/dcs_top` (`SIGNOFF_FLAGS` passes `--record`
-or `--release`) and beside it the own checks on the layout (insertion and
-skew, cell mix, scan shift through all chains, floorplan, rate switch on the
-routed netlist with SDF at SS and FF) and on the RTL (reset X, rate switch).
-The ECO stage is part of the chain. On the extracted detailed route, a slew
-pass splits the loads of nets near the slew limit at SS and FF, and one edit
-pass a mode and corner repairs setup and hold. The block is then routed again
-in full, a reslew pass splits loads again on the routed result, a patch pass
-routes the nets it changed, and a check pass stops the stage on any pin over
-the slew limit at SS or FF. From a clean
-checkout run 9 took 3 h 37 min: 1 h 52 min from synthesis to the detailed
-route, 1 h 18 min for the ECO (56 min of it in its full route), 2.5 minutes
-for `vt_swap`, the final database and the GDS, 21 minutes of sign-off, and
-4.5 minutes more for the own checks.
+builds the final design and judges it. It rebuilds release 1.2's stages as
+their inputs require, to the final database of `build/flow`, then the
+select ECO on that database into `build/select_eco`, and then runs the sign-off
+command on `signoff/dcs_top_select.toml` into `build/signoff/dcs_top_select`
+(`SIGNOFF_FLAGS` passes `--record` or `--release`) beside the own checks. Its
+exit status and last lines give the final design's verdict. The checks read
+these databases:
+
+| Check | Database |
+|---|---|
+| `signoff run signoff/dcs_top_select.toml` | ECO database, GDS and patched RTL; `frozen` against release 1.2's final database |
+| Insertion and skew, cell mix, scan shift through all chains | ECO database |
+| Rate switch and `scan_mode` benches with SDF at SS and FF, with their bad cases | ECO routed netlist and its extraction |
+| Floorplan | Release 1.2's placed database, whose floorplan the ECO keeps |
+| Reset X and rate switch on RTL, with their bad cases | Patched RTL copy |
+
+Release 1.2's stages run as before. On the extracted detailed route, the ECO
+stage splits the loads of nets near the slew limit, repairs setup and hold in
+one pass a mode and corner, routes the block again in full, splits again,
+routes the changed nets and stops on any pin over the slew limit. `vt_swap`
+then moves setup-critical cells to SLVT. The select ECO edits the final
+database, routes the nets that it changed and those whose M1 or M2 wires cross
+an edited cell, and retries with a pin's net routed anew when the router
+stops on a pin without an access point (DRT-1231). Run 12 took 2 h 7 min from
+a clean checkout (stage times in its record).
 
 ## Hand-off views
 
     make handoff
 
-writes the views of the signed-off database into `build/handoff/` and checks
-each as it is written (none is committed). `HANDOFF_DB` and `HANDOFF_GDS` name
-another database and GDS. On run 9's database, in the clone of release 1.2,
-it wrote every view and passed its 150 checks in 9 minutes at `-j3`.
+writes the views of the final design's database into `build/handoff/` and
+checks each as it is written (none is committed). `HANDOFF_DB` and
+`HANDOFF_GDS` name another database and GDS. In run 12 it wrote every view
+of release 1.3 and passed its 150 checks in 4.5 minutes at `-j3`.
 
 | View | File | How made |
 |---|---|---|
 | Routed database | `dcs_top.odb` | Copy of the final database |
-| GDS | `dcs_top.gds` | Copy of `build/flow/final.gds`; every database instance is found in the top cell |
+| GDS | `dcs_top.gds` | Copy of `build/select_eco/final.gds`; every database instance is found in the top cell |
 | Abstract LEF | `dcs_top.lef` | `write_abstract_lef`, read back and compared pin by pin |
 | Netlist | `dcs_top.v` | `write_verilog` of the database |
 | Simulation netlist | `dcs_top_sim.v` | The netlist without fill, decap and tap cells |
@@ -198,6 +165,10 @@ it wrote every view and passed its 150 checks in 9 minutes at `-j3`.
 | East pin order | `east_pin_order.txt` | `scripts/pin_order.tcl` |
 | Manifest | `manifest.txt` | SHA-256 of every view |
 
+The PLL clocks must meet the edge window and duty cycle of the integration
+notes, and `scan_mode` must change only while both resets are asserted and
+`scan_clk` is low.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -205,10 +176,11 @@ it wrote every view and passed its 150 checks in 9 minutes at `-j3`.
 | `rtl/` | SystemVerilog, one module per file, package `dcs_pkg` |
 | `tb/` | Top-level testbench and reference model |
 | `constraints/` | SDC for `func_hi`, `func_lo` and `scan_shift` |
-| `flow/` | ORFS synthesis settings, the own Tcl stages and the hand-off rules |
-| `scripts/` | Own checks, hand-off scripts and the layout picture |
-| `tests/` | Reset and rate switch checks and the duty study of the clock select (`make duty-study`); `tests/cases/` holds their bad inputs and the study netlists |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `flow/` | ORFS synthesis settings, the own Tcl stages, the select ECO and the hand-off rules |
+| `eco/` | The select ECO's RTL patch and its synthesis settings |
+| `scripts/` | Own checks, hand-off scripts, the layout picture and the study scripts (`scripts/study/`) |
+| `tests/` | Reset, rate switch and `scan_mode` benches and the duty study of the clock select; `tests/cases/` holds their bad inputs and the study netlists |
+| `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, review table, east pin order |
 | `runs/` | Run table and records |
 
@@ -217,25 +189,39 @@ Each stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- Release 1.2 misses the rate switch floor on its routed netlist (581.0 ps at
-  SS, 585.7 ps at FF); release 1.3 meets it. Its margin is small, 0.135 ps at
-  SS and 0.061 ps at FF, and it holds only for the specified PLL driver's edge
-  (integration notes). No test drives a change of `scan_mode`, which may
-  change only in reset (review row E5).
-- The ECO stage of run 10 reused the list of pins without access points that
-  its first, failed attempt had written into the same build folder, so its
-  route pass ran once; from an empty folder it runs twice.
-- The ECO's full route removes every wire and routes the block again (1 h 01
-  min on 14 threads in run 8), because with the other wires in place the
-  router found no access point for untouched scan enable pins (DRT-1231) in
-  three attempts. It raised two scan enable nets' slew by a third in run 8's
-  first ECO, and setup at SS moved from +16.5 to -5.0 ps over it in the ECO of
-  record, which `vt_swap` brought back to +10.8 ps.
-- The patch pass, which routes only the nets that the reslew pass splits, has
-  not yet routed anything in a run of record. A trial was stopped after 30
-  minutes, when it had assigned tracks to every net of the block.
-- `vt_swap` times setup in `func_hi` at SS only; hold after its swaps is left
-  to the sign-off run, which passed it in run 8.
+- The rate switch floor holds with 0.135 ps to spare at SS and 0.061 ps at
+  FF, and only for the PLL edge that the specified driver gives. The
+  integration notes state the edge window and the exact duty cycle as
+  requirements on the chip's clock distribution.
+- The select's NOR is an LVT cell (`NOR2x1p5_ASAP7_75t_L`) among SLVT clock
+  cells, because no SLVT first stage balanced the rise and fall delays as
+  closely. The balance assumes that the two flavours track within a corner,
+  which nothing in the block checks (review row H3).
+- `NOR2x1p5`, `NAND2x1p5` and the ICG cells are on the platform's don't-use
+  list, which bars them from the flow's sizing and repair to ease routing
+  congestion. The select ECO and the RTL place them by name. Their pins
+  routed clean, and DRC and LVS pass on them.
+- `scan_mode` must change only while both resets are asserted and `scan_clk`
+  is low. A change inside a PLL clock gate's setup window cannot be shown by
+  the simulation's latch model, which has no setup time (review row E5).
+- The select ECO's first route attempt from an empty build folder stops on
+  DRT-1231 after 13 minutes, at a flat wire end of an untouched net that lies
+  on a router tile edge inside a pin, and the retry routes that net again
+  (`runs/012_respin_study.rst`).
+- The release 1.2 ECO's full route removes every wire and routes the block
+  again (about 22 minutes on 14 threads), because with the other wires kept
+  the router stopped on DRT-1231 in earlier runs. Those stops were not
+  examined again, and the patch pass, which routes only the nets that the
+  reslew pass splits, has not yet routed anything in a run of record.
+- The router's own checker leaves 109 metal-spacing markers after the select
+  ECO, mostly clock wires with the double-spacing rule against the supply
+  rails, of the kind that release 1.2 holds across the die. The sign-off deck
+  and routing check pass them.
+- `vt_swap` times setup in `func_hi` at SS only. Hold after its swaps is left
+  to the sign-off run, which passed it.
+- 2,379 of the 4,227 hold buffers would leave their paths with positive
+  slack, and the core skew has parts that a respin can remove. The study
+  lists the changes and their figures; none was made.
 - A host slot access started while the block is paused with the pipeline
   held never completes (review row I1); software must not start one then.
 - A DECODE or BRANCH commit carried out after a core reset takes zero from the
