@@ -110,7 +110,7 @@ part of the stage's stamp, so `make signoff` places again in full.
 CI builds no routed netlist, so it leaves out every check that needs one: the
 rate switch and `scan_mode` benches with SDF, the insertion, cell mix and scan
 shift checks, and the full sign-off. `make signoff` runs them. A clean clone
-of commit @CICOMMIT@ passed `.ci/run` with an empty `HOME` in @CITIME@.
+of commit 6e8cf42 passed `.ci/run` with an empty `HOME` in 4.5 minutes.
 
 ## Sign-off
 
