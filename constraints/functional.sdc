@@ -12,9 +12,9 @@
 
 source constraints/pll_clocks.sdc
 
-# core_clk starts at the output of the core clock select, one AO222 cell
-# that is the root of the core tree, and follows the selected PLL through
-# its clock gate and that cell.
+# core_clk starts at the output pin of the core clock select, the root of
+# the core tree, and follows the selected PLL through its clock gate and the
+# select.
 create_generated_clock -name core_clk -combinational \
     -source [get_ports $core_source] -master_clock $core_master \
     [get_pins u_clock_control.u_core_mux.u_out/Y]

@@ -4,17 +4,17 @@
 # ============================================================================
 --- a/rtl/clock_control.sv
 +++ b/rtl/clock_control.sv
-@@ -31,6 +31,7 @@
-   logic request_b;
+@@ -41,6 +41,7 @@
+   logic enable_b;
    logic gated_a;
    logic gated_b;
 +  logic scan_mode_n;
  
-   assign request_a = !rate_sel && !enable_b;
-   assign request_b = rate_sel && !enable_a;
-@@ -47,17 +48,17 @@
-     .q   (enable_b)
-   );
+   // Side A, on pll_a
+   sync_cell #(.STAGES(2)) u_select_sync_a (
+@@ -82,17 +83,17 @@
+     pass_b   <= pass_b ^ (owner_b && !select_b && !enable_b);
+   end
  
 -  clock_gate u_gate_a (
 +  pll_gate u_gate_a (
@@ -34,7 +34,7 @@
      .gated_clk   (gated_b)
    );
  
-@@ -65,14 +66,15 @@
+@@ -100,14 +101,15 @@
    // Core clock selection and test clock mux
    // ==========================================================================
  

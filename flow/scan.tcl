@@ -8,8 +8,8 @@ read_db build/flow/power_grid.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# The select synchronizers of the PLL mux run on the PLL pins, ahead of the
-# test mux, and stay plain flops.
+# The select flops of the PLL mux run on the PLL pins, ahead of the test mux,
+# and stay plain flops.
 set pll_nets    [list [[$block findBTerm pll_a_clk] getNet] [[$block findBTerm pll_b_clk] getNet]]
 set scan_enable [[$block findBTerm scan_enable] getNet]
 
@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
   lappend swapped $name
 }
 
-if {[llength $kept] != 4} {
-  error "expected the four select synchronizer flops on the PLL pins, found: $kept"
+if {[llength $kept] != 12} {
+  error "expected the twelve select flops on the PLL pins, found: $kept"
 }
 
 # ----------------------------------------------------------------------------

@@ -22,30 +22,65 @@ module clock_control (
   // Glitch-free PLL selection
   // ==========================================================================
 
-  // Each side enables only after the other side's enable has been seen low on
-  // its own clock, so the two gated clocks are never on together. The enable
-  // flops have no reset and settle once both PLLs run.
+  // The two PLL sides pass a token by toggles: side A owns it while pass_a
+  // equals pass_b as seen on pll_a, and side B while they differ as seen on
+  // pll_b. Each side opens its gate only while it owns the token, and passes
+  // the token on only once its own gate enable is low. A side sees the
+  // other's toggle only after its synchronizer, so the two gates are never
+  // open together, whatever rate_sel does. The select flops have no reset and
+  // settle once both PLLs run.
+  logic select_a;
+  logic select_b;
+  logic pass_a;
+  logic pass_b;
+  logic pass_b_seen;
+  logic pass_a_seen;
+  logic owner_a;
+  logic owner_b;
   logic enable_a;
   logic enable_b;
-  logic request_a;
-  logic request_b;
   logic gated_a;
   logic gated_b;
 
-  assign request_a = !rate_sel && !enable_b;
-  assign request_b = rate_sel && !enable_a;
-
-  sync_cell #(.STAGES(2)) u_sync_a (
+  // Side A, on pll_a
+  sync_cell #(.STAGES(2)) u_select_sync_a (
     .clk (pll_a_clk),
-    .d   (request_a),
-    .q   (enable_a)
+    .d   (rate_sel),
+    .q   (select_a)
   );
 
-  sync_cell #(.STAGES(2)) u_sync_b (
-    .clk (pll_b_clk),
-    .d   (request_b),
-    .q   (enable_b)
+  sync_cell #(.STAGES(2)) u_pass_sync_a (
+    .clk (pll_a_clk),
+    .d   (pass_b),
+    .q   (pass_b_seen)
   );
+
+  assign owner_a = (pass_a == pass_b_seen);
+
+  always_ff @(posedge pll_a_clk) begin
+    enable_a <= owner_a && !select_a;
+    pass_a   <= pass_a ^ (owner_a && select_a && !enable_a);
+  end
+
+  // Side B, on pll_b
+  sync_cell #(.STAGES(2)) u_select_sync_b (
+    .clk (pll_b_clk),
+    .d   (rate_sel),
+    .q   (select_b)
+  );
+
+  sync_cell #(.STAGES(2)) u_pass_sync_b (
+    .clk (pll_b_clk),
+    .d   (pass_a),
+    .q   (pass_a_seen)
+  );
+
+  assign owner_b = (pass_b != pass_a_seen);
+
+  always_ff @(posedge pll_b_clk) begin
+    enable_b <= owner_b && select_b;
+    pass_b   <= pass_b ^ (owner_b && !select_b && !enable_b);
+  end
 
   clock_gate u_gate_a (
     .clk         (pll_a_clk),

@@ -128,8 +128,9 @@ module event_queue
   assign replace       = wr_active & ev_rewrite & target_usable;
   assign adds_entry    = wr_active & !replace;
 
-  assign slack    = ev_time - counter;
-  assign on_time  = !slack[31] & (slack != 32'd0);
+  // On time is the complement of the issue test sd(C, T) >= 0
+  assign slack    = counter - ev_time;
+  assign on_time  = slack[31];
   assign new_late = !on_time | (ev_rewrite & !target_usable);
   assign wr_miss  = wr_active & new_late;
 
@@ -175,7 +176,16 @@ module event_queue
       end else begin
         shift[k] = 2'd2;
       end
+    end
+
+    // The insert point is the first remaining entry that the new word goes
+    // before. Times more than 2^31 apart need not be in order in the window,
+    // so the flags of the remaining entries are made a prefix.
+    for (int k = 0; k < PENDING_ENTRIES; k++) begin
       remaining_after[k] = after_extended[k + int'(shift[k])];
+      if (k > 0) begin
+        remaining_after[k] = remaining_after[k] & remaining_after[k-1];
+      end
     end
   end
 

@@ -56,26 +56,38 @@ module host_port (
   // Handshake
   // ==========================================================================
 
-  logic start;
+  // A request is taken at the first edge after the previous access has
+  // completed at which host_req is high and host_ack low. It is held pending
+  // until the acknowledge of the previous access has left the synchronizer,
+  // so a host that lowers host_req after that edge still gets its access.
+  logic take;
+  logic launch;
+  logic pending;
   logic finish;
 
-  assign start  = !req_lvl && !host_ack && host_req && !ack_seen;
+  assign take   = host_req && !host_ack && !req_lvl && !pending;
+  assign launch = (take || pending) && !ack_seen;
   assign finish = req_lvl && ack_seen && core_ready && core_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending <= 1'b0;
       req_lvl <= 1'b0;
-    end else if (start) begin
-      req_lvl <= 1'b1;
-    end else if (finish) begin
-      req_lvl <= 1'b0;
+    end else begin
+      pending <= (take || pending) && !launch;
+      if (launch) begin
+        req_lvl <= 1'b1;
+      end else if (finish) begin
+        req_lvl <= 1'b0;
+      end
     end
   end
 
-  // Payload has no reset: it changes only when a request starts, so the core
-  // never samples it while it moves, even across a reg reset.
+  // Payload has no reset: it changes only when a request is taken, with
+  // req_lvl low, so the core never samples it while it moves, even across a
+  // reg reset.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (take) begin
       req_we    <= host_we;
       req_addr  <= host_addr;
       req_wdata <= host_wdata;

@@ -73,23 +73,21 @@ reason = "bits 63:61 of each channel's event word are zero by specification"
 # Crossings: PLL select
 # ----------------------------------------------------------------------------
 
-# Each first stage samples rate_sel and the other side's enable through one
-# gate. They never move together: rate_sel changes only while the block is
-# paused, and an enable changes only cycles after rate_sel has, so the gate
-# sees one input change at a time and cannot glitch.
+# rate_sel and the other side's token toggle each enter a PLL domain through
+# a plain two-flop synchronizer. A side opens its gate only while it holds the
+# token and passes it only with its gate enable low, so the two gates are
+# never open together, however rate_sel moves.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["rate_sel"]
-to       = ["u_clock_control.u_sync_a.stage_q[0]", "u_clock_control.u_sync_b.stage_q[0]"]
-gated_by = ["u_clock_control.u_sync_a.stage_q[1]", "u_clock_control.u_sync_b.stage_q[1]"]
+to       = ["u_clock_control.u_select_sync_a.stage_q[0]", "u_clock_control.u_select_sync_b.stage_q[0]"]
 reason   = "asynchronous rate select into the two-flop select synchronizer of each PLL"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clock_control.u_sync_a.stage_q[1]", "u_clock_control.u_sync_b.stage_q[1]"]
-to       = ["u_clock_control.u_sync_b.stage_q[0]", "u_clock_control.u_sync_a.stage_q[0]"]
-gated_by = ["rate_sel"]
-reason   = "cross-coupled enables: each select synchronizer samples the other PLL's enable"
+from     = ["u_clock_control.pass_a", "u_clock_control.pass_b"]
+to       = ["u_clock_control.u_pass_sync_b.stage_q[0]", "u_clock_control.u_pass_sync_a.stage_q[0]"]
+reason   = "token toggle of each PLL side into the other side's two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Crossings: resets
