@@ -86,6 +86,8 @@ package dcs_model_pkg;
     bit [7:0]    rw_race;
     bit [7:0]    rw_none;
     bit [7:0]    dly_late;
+    bit [7:0]    wr_split;
+    bit [7:0]    wr_half;
     int          nwrites;
     int          wr_mem [8];
     int          wr_index [8];
@@ -199,6 +201,8 @@ package dcs_model_pkg;
     longint    n_rw_none;
     longint    n_dly_late;
     longint    n_clear_met;
+    longint    n_wr_split;
+    longint    n_wr_half;
     string     last_msg;
 
     function new();
@@ -234,6 +238,8 @@ package dcs_model_pkg;
       n_rw_none = 0;
       n_dly_late = 0;
       n_clear_met = 0;
+      n_wr_split = 0;
+      n_wr_half = 0;
       last_msg = "";
       for (int t = 0; t < 2; t++)
         for (int i = 0; i < 256; i++) begin
@@ -367,6 +373,7 @@ package dcs_model_pkg;
       bit        tagp;
       bit        need;
       int        after;
+      int        place;
       int        m;
       bit [31:0] a;
       bit [15:0] a16;
@@ -387,6 +394,8 @@ package dcs_model_pkg;
       fx.rw_race = 0;
       fx.rw_none = 0;
       fx.dly_late = 0;
+      fx.wr_split = 0;
+      fx.wr_half = 0;
       fx.nwrites = 0;
       hold_c = 0;
 
@@ -420,7 +429,7 @@ package dcs_model_pkg;
               if (target < 0 && x.win[c][i].valid && x.win[c][i].tag == wd[59:56])
                 target = i;
           usable = rw && target >= 0 && !(target == 0 && issue[c]);
-          on_time = sd_gt0(t, x.counter);
+          on_time = !sd_ge0(x.counter, t);
           if (rw && !usable)
             late = 1;
           else
@@ -430,6 +439,7 @@ package dcs_model_pkg;
           fx.rw_race[c] = rw && target == 0 && issue[c];
           fx.rw_none[c] = rw && target < 0;
           fx.wr_miss[c] = late;
+          fx.wr_half[c] = (t - x.counter) == 32'h8000_0000;
           ne.valid = 1;
           ne.tm = t;
           ne.wave = wd[27:16];
@@ -447,31 +457,32 @@ package dcs_model_pkg;
           rem[nr] = x.win[c][i];
           nr++;
         end
+        // insert before the first remaining entry that is after T
+        place = nr;
+        if (do_wr)
+          for (int i = 0; i < nr; i++)
+            if (!sd_ge0(t, rem[i].tm)) begin
+              if (place == nr)
+                place = i;
+            end
+            else if (place < nr)
+              fx.wr_split[c] = 1;
         nn = 0;
         for (int i = 0; i < N; i++)
           n.win[c][i] = '0;
-        if (do_wr) begin
-          for (int i = 0; i < nr; i++)
-            if (sd_ge0(t, rem[i].tm)) begin
-              n.win[c][nn] = rem[i];
-              nn++;
-            end
-          n.win[c][nn] = ne;
-          nn++;
-          for (int i = 0; i < nr; i++)
-            if (!sd_ge0(t, rem[i].tm)) begin
-              if (nn >= N)
-                $error("MODEL window overflow on channel %0d", c);
-              else
-                n.win[c][nn] = rem[i];
-              nn++;
-            end
-        end
-        else
-          for (int i = 0; i < nr; i++) begin
-            n.win[c][nn] = rem[i];
+        for (int i = 0; i <= nr; i++) begin
+          if (do_wr && i == place) begin
+            n.win[c][nn] = ne;
             nn++;
           end
+          if (i < nr) begin
+            if (nn >= N)
+              $error("MODEL window overflow on channel %0d", c);
+            else
+              n.win[c][nn] = rem[i];
+            nn++;
+          end
+        end
         n.cnt[c] = nn;
 
         // incoming word
@@ -833,9 +844,10 @@ package dcs_model_pkg;
     // Direct reads and miss counter candidates
     // ------------------------------------------------------------------------
     // A direct access acts at one core edge that the ports do not show. It
-    // lies after the second core edge that follows the first reg_clk edge
-    // with host_req high (two synchronizer flops), and before the reg_clk
-    // edge two periods ahead of host_ack (two flops, then the ack register).
+    // lies after the second core edge that follows the reg_clk edge at which
+    // the port takes the access (two synchronizer flops), and before the
+    // reg_clk edge two periods ahead of host_ack (two flops, then the ack
+    // register).
     function mset_t miss_state(core_t x);
       mset_t r;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1009,6 +1021,8 @@ package dcs_model_pkg;
       n_rw_race += $countones(f.rw_race);
       n_rw_none += $countones(f.rw_none);
       n_dly_late += $countones(f.dly_late);
+      n_wr_split += $countones(f.wr_split);
+      n_wr_half += $countones(f.wr_half);
       for (int c = 0; c < CHANNELS; c++) begin
         m = 2'(f.wr_miss[c]) + 2'(f.ds_miss[c]);
         edge_miss[c] = m;
@@ -1045,7 +1059,9 @@ package dcs_model_pkg;
     // ------------------------------------------------------------------------
     // Host access bookkeeping (called from the reg-clock side)
     // ------------------------------------------------------------------------
-    // req_time: first reg_clk edge at which host_req is high
+    // req_time: the reg_clk edge at which the port takes the access, the
+    // first after the previous access completed with host_req high and
+    // host_ack low. The access is carried out even if host_req falls later.
     function void op_start(bit we, bit [31:0] addr, bit [31:0] wdata, real req_time);
       if (op_active && !op_orphan)
         $error("BENCH model: host access started while one is in flight");

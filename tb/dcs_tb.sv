@@ -158,6 +158,7 @@ module dcs_tb;
   // ==========================================================================
   dcs_model  model;
   string     test_name;
+  string     case_name = "";
   bit        core_sel = 0;
   bit        model_run = 0;
   longint    core_cycles = 0;
@@ -189,15 +190,21 @@ module dcs_tb;
   bit        measuring = 0;
   longint    hold_cycles = 0;
 
+  // channel 0 events by tag
+  int        tag_issues [16];
+  int        tag_late [16];
+
   // host engine
   typedef struct {
     bit        we;
     bit [31:0] addr;
     bit [31:0] wdata;
+    bit        withdraw;
   } hop_t;
 
   hop_t      hq [$];
   int        hstate = 0;
+  bit        h_withdraw = 0;
   int        htimer = 0;
   bit        hack_prev = 0;
   bit [31:0] hrdata_exp = 0;
@@ -218,7 +225,8 @@ module dcs_tb;
   // ==========================================================================
   task automatic bench_fail(string why);
     failures++;
-    $display("BENCH FAIL [%s] core cycle %0d, %0t: %s", test_name, core_cycles, $time, why);
+    $display("BENCH FAIL [%s%s] core cycle %0d, %0t: %s", test_name, (case_name == "") ? "" : {", ", case_name},
+             core_cycles, $time, why);
     $finish;
   endtask
 
@@ -274,6 +282,10 @@ module dcs_tb;
           late_events++;
         if (measuring)
           win_events++;
+        if (c == 0) begin
+          tag_issues[evt_data[59:56]]++;
+          tag_late[evt_data[59:56]] += int'(evt_data[60]);
+        end
         if (measuring && c == 0 && !evt_data[60] && acc_cycle.exists(evt_data[15:0])) begin
           int lat;
           lat = int'(core_cycles - acc_cycle[evt_data[15:0]]);
@@ -387,7 +399,7 @@ module dcs_tb;
 
     if (core_rst_seen && core_edges >= 4 && host_ack)
       bench_fail("host_ack high while the core is in reset");
-    if (host_ack && !host_req)
+    if (host_ack && !host_req && hstate != 3)
       bench_fail("host_ack without host_req");
     if (host_ack && hack_prev)
       bench_fail("host_ack high for more than one cycle");
@@ -411,8 +423,33 @@ module dcs_tb;
           h_done++;
           hstate = 2;
         end
+        // withdrawn: host_req falls once the port has taken the access
+        else if (h_withdraw) begin
+          host_req = 0;
+          hstate = 3;
+          htimer = 0;
+        end
         else if (htimer > 4000)
           bench_fail($sformatf("host access %08h not acknowledged", host_addr));
+      end
+      // withdrawn access: still carried out and acknowledged
+      3: begin
+        htimer++;
+        if (host_ack) begin
+          why = model.op_complete(host_rdata, rise_r - 2.0 * period_r);
+          if (why != "")
+            bench_fail(why);
+          if (!host_we) begin
+            hrdata_exp = host_rdata;
+            h_reads++;
+          end
+          h_last = host_rdata;
+          h_done++;
+          hstate = 2;
+        end
+        else if (htimer > 60)
+          bench_fail($sformatf("%0s %08h withdrawn after the port took it, not acknowledged within 60 reg_clk edges",
+                               host_we ? "write" : "read", host_addr));
       end
       // the access completed at the edge just passed
       2: begin
@@ -435,6 +472,7 @@ module dcs_tb;
       host_we = h.we;
       host_addr = h.addr;
       host_wdata = h.wdata;
+      h_withdraw = h.withdraw;
       model.op_start(h.we, h.addr, h.wdata, rise_r + period_r);
       if (debug)
         $display("%0t host start we %0d addr %08h wdata %08h (core cycle %0d, pause %0d, C %08h)", $time, h.we, h.addr,
@@ -448,11 +486,12 @@ module dcs_tb;
   // ==========================================================================
   // Host helpers
   // ==========================================================================
-  task automatic hw(bit [31:0] addr, bit [31:0] data);
+  task automatic hw(bit [31:0] addr, bit [31:0] data, bit withdraw = 0);
     hop_t h;
     h.we = 1;
     h.addr = addr;
     h.wdata = data;
+    h.withdraw = withdraw;
     hq.push_back(h);
     if (addr == 32'h6) begin
       stage_shadow = data;
@@ -465,6 +504,7 @@ module dcs_tb;
     h.we = 0;
     h.addr = addr;
     h.wdata = $urandom();
+    h.withdraw = 0;
     hq.push_back(h);
   endtask
 
@@ -979,8 +1019,112 @@ module dcs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // wrap: counter loaded just below both wrap points
+  // wrap: counter loaded just below both wrap points, event times 2^31 apart
   // --------------------------------------------------------------------------
+  task automatic load_time(bit [31:0] v);
+    pause_core(1);
+    core_wait(30);
+    hw(32'h4, v);
+    hwait();
+    hw(32'h1, 32'h0);
+    hwait();
+  endtask
+
+  task automatic clear_tag_counts();
+    for (int k = 0; k < 16; k++) begin
+      tag_issues[k] = 0;
+      tag_late[k] = 0;
+    end
+  endtask
+
+  // Three words reach WR in consecutive cycles at A, B = A + 0x5FFFFE00 and
+  // C = A + 0xBFFFFE00. C is late and lies after B but before A, so it must
+  // go ahead of A, the first entry after it. With rewrite set, C replaces A
+  // instead and must be placed behind B.
+  task automatic window_span(bit rewrite);
+    bit [31:0] span [3] = '{32'h100, 32'h5FFF_FF00, 32'hBFFF_FF00};
+    bit [31:0] t0;
+    bit [63:0] d;
+    longint    mark;
+    int        expected;
+    case_name = rewrite ? "window order over 2^31, rewrite" : "window order over 2^31";
+    setup_select_regs();
+    for (int c = 0; c < 8; c++)
+      set_branch(c, 0, bword(16'd0, 12'h0, 16'h0, 12'h0, 4'h0, 0, 0));
+    for (int k = 1; k <= 3; k++)
+      set_branch(0, k, bword(16'h100, 12'hE00 + 12'(k), 16'($urandom()), 12'($urandom()),
+                             (rewrite && k == 3) ? 4'd1 : 4'(k), 1, rewrite && k == 3));
+    hwait();
+    clear_tag_counts();
+    mark = rewrite ? model.n_rw_move : model.n_wr_split;
+
+    t0 = model.s.counter;
+    for (int k = 0; k < 3; k++) begin
+      d = rsel(0, 8'(k + 1));
+      d[63:32] = t0 + span[k];
+      send(d, 0);
+    end
+    drain(40);
+    if (!rewrite && model.n_wr_split == mark)
+      bench_fail("no insert met entries more than 2^31 apart");
+    if (rewrite && model.n_rw_move == mark)
+      bench_fail("rewrite did not find its target");
+
+    // B + 0x10, C + 0x10, then just ahead of A
+    load_time(t0 + 32'h6000_0010);
+    core_wait(60);
+    load_time(t0 + 32'hC000_0010);
+    core_wait(60);
+    load_time(t0 + 32'h1F0);
+    core_wait(60);
+    for (int k = 1; k <= 3; k++) begin
+      expected = (rewrite && k == 3) ? 0 : 1;
+      if (tag_issues[k] != expected)
+        bench_fail($sformatf("tag %0d issued %0d times on channel 0, expected %0d", k, tag_issues[k], expected));
+    end
+    read_misses();
+    case_name = "";
+  endtask
+
+  // An insert and then a rewrite, each 2^31 ahead of the counter in its WR
+  // cycle. The result is offered 7 cycles before that cycle.
+  task automatic slack_half();
+    bit [31:0] v;
+    bit [31:0] due;
+    longint    half_mark;
+    case_name = "word 2^31 ahead";
+    setup_select_regs();
+    set_branch(0, 1, bword(16'd0, 12'hD01, 16'($urandom()), 12'($urandom()), 4'h5, 1, 0));
+    set_branch(0, 2, bword(16'd0, 12'hD02, 16'($urandom()), 12'($urandom()), 4'h5, 1, 1));
+    hw(32'h3, 32'hFF);
+    hwait();
+    clear_tag_counts();
+    half_mark = model.n_wr_half;
+
+    send(rsel(32'h8000_0007, 8'h01));
+    core_wait(1000);
+    send(rsel(32'h8000_0007, 8'h02));
+    core_wait(1000);
+    if (model.n_wr_half - half_mark != 2 || model.s.cnt[0] != 1)
+      bench_fail("insert and rewrite 2^31 ahead not reached");
+
+    // no miss, and the entry issues at its time with the late flag clear
+    hread(32'h10, v);
+    if (v != 0)
+      bench_fail($sformatf("MISS_COUNT 0 reads %0d, expected 0", v));
+    hread(32'h2, v);
+    if (v[8])
+      bench_fail("STATUS sticky bit of channel 0 set");
+    due = model.s.win[0][0].tm;
+    load_time(due - 32'd40);
+    core_wait(80);
+    if (tag_issues[5] != 1 || tag_late[5] != 0)
+      bench_fail($sformatf("event at %08h issued %0d times, %0d with the late flag, expected once on time", due,
+                           tag_issues[5], tag_late[5]));
+    read_misses();
+    case_name = "";
+  endtask
+
   task automatic t_wrap();
     bit [31:0] base [2] = '{32'hFFFF_FFF0 - 32'd40, 32'h7FFF_FFF0 - 32'd40};
     setup_standard(2, 1);
@@ -1000,6 +1144,9 @@ module dcs_tb;
       drain(100);
       read_misses();
     end
+    window_span(0);
+    window_span(1);
+    slack_half();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1072,6 +1219,7 @@ module dcs_tb;
                                32'h1FFF, 32'h3000, 32'h3FFF, 32'h4200, 32'hFFFF, 32'h1_0000, 32'h1_0001,
                                32'h8000_0004, 32'h0002_0100, 32'h0004_0200};
     bit [31:0] rw;
+    bit [31:0] v;
     int a;
     bit [63:0] w;
 
@@ -1124,6 +1272,19 @@ module dcs_tb;
     hw(32'h1, 32'h0);
     hr(32'h1);
     hwait();
+
+    // write right after a read, withdrawn once the port has taken it
+    case_name = "request withdrawn";
+    hw(32'h6, 32'h1111_1111);
+    hwait();
+    hr(32'h6);
+    hw(32'h6, 32'h5A5A_5A5A, 1);
+    hwait();
+    repeat (60) @(negedge reg_clk);
+    hread(32'h6, v);
+    if (v != 32'h5A5A_5A5A)
+      bench_fail($sformatf("STAGE reads %08h after the withdrawn write of 5a5a5a5a", v));
+    case_name = "";
 
     // unmapped addresses read zero and ignore writes
     foreach (unmapped[i]) begin
@@ -1310,7 +1471,8 @@ module dcs_tb;
              h_done, h_reads, model.slots);
     $display("scenarios: rewrites moved %0d, met an issuing target %0d, without target %0d; on-time entries issued late %0d",
              model.n_rw_move, model.n_rw_race, model.n_rw_none, model.n_dly_late);
-    $display("scenarios: miss clears that met misses %0d", model.n_clear_met);
+    $display("scenarios: miss clears that met misses %0d; inserts among entries over 2^31 apart %0d, words 2^31 ahead %0d",
+             model.n_clear_met, model.n_wr_split, model.n_wr_half);
     if (model.accepted < 20 || total_events < 20 || h_reads < 4)
       bench_fail("run checked too little traffic");
     if (failures == 0 && model.errors == 0)

@@ -102,6 +102,18 @@ cat "$log"
 
 plain_root=$(echo "$root" | sed 's/\./__/g')
 plain_reg_root=$(echo "$reg_root" | sed 's/\./__/g')
+
+# Token flops of the PLL select, which the benches start at a known value
+tokens=
+for side in a b; do
+  token=u_clock_control__pass_${side}_S_DFF_P_
+  if ! grep -q " $token " "$out/netlist.v"; then
+    echo "rate_switch_gate $corner: no token flop $token in the netlist"
+    echo "rate_switch_gate $corner: FAIL"
+    exit 1
+  fi
+  tokens="$tokens -DRSG_TOKEN_$(echo $side | tr a-z A-Z)=dut.$token"
+done
 parameters=
 if [ "$bench" = rate_switch_gate_tb ]; then
   parameters="-Prate_switch_gate_tb.SWITCH_PAIRS=$pairs"
@@ -109,7 +121,7 @@ fi
 rm -f "$out/sim.vvp"
 if ! iverilog -g2012 -gspecify -o "$out/sim.vvp" \
        -s "$bench" $parameters \
-       "-DRSG_ROOT=dut.$plain_root.Y" "-DRSG_REG_ROOT=dut.$plain_reg_root.Y" \
+       "-DRSG_ROOT=dut.$plain_root.Y" "-DRSG_REG_ROOT=dut.$plain_reg_root.Y" $tokens \
        "tests/$bench.sv" "$out/netlist.v" "$out/cells.v" \
        "$out/rams_core.sv" tests/rate_switch_gate_rams.sv > "$out/build.log" 2>&1; then
   grep -v 'Timing checks are not supported' "$out/build.log" | head -20

@@ -18,7 +18,14 @@ module rate_switch_tb;
   localparam realtime REG_START    = 3700.0;
   localparam realtime PHASE_FLOOR  = 588.0;
   localparam realtime SETTLE_WAIT  = 20000.0;
-  localparam realtime TIME_LIMIT   = 80000000.0;
+  localparam realtime TIME_LIMIT   = 400000000.0;
+
+  // Changes undone within the synchronizer latency
+  localparam realtime UNDO_FIRST   = 2000.0;
+  localparam realtime UNDO_LAST    = 5000.0;
+  localparam realtime UNDO_STEP    = 200.0;
+  localparam realtime PHASE_STEP   = 25.0;
+  localparam realtime UNDO_SETTLE  = 40000.0;
 
   localparam int      SWITCH_PAIRS = 12;
   localparam int      LOAD_CYCLES  = 150;
@@ -86,12 +93,25 @@ module rate_switch_tb;
 
   // The core clock is not a port, so this test watches the mux output.
   wire core_clk = dut.u_clock_control.core_clk;
+  wire enable_a = dut.u_clock_control.enable_a;
+  wire enable_b = dut.u_clock_control.enable_b;
 
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  initial forever #(PLL_A_HALF) pll_a_clk = ~pll_a_clk;
+  // A hold set during a high phase lengthens the low phase that follows
+  realtime hold_a = 0.0;
+  realtime hold_b = 0.0;
+
+  initial forever begin
+    #(PLL_A_HALF);
+    pll_a_clk = ~pll_a_clk;
+    if (!pll_a_clk && hold_a > 0.0) begin
+      #(hold_a);
+      hold_a = 0.0;
+    end
+  end
 
   // Last rising edge of each PLL, for the phase of each switch
   realtime rise_a = 0.0;
@@ -105,7 +125,14 @@ module rate_switch_tb;
 
   initial begin
     #(PLL_B_START);
-    forever #(PLL_B_HALF) pll_b_clk = ~pll_b_clk;
+    forever begin
+      #(PLL_B_HALF);
+      pll_b_clk = ~pll_b_clk;
+      if (!pll_b_clk && hold_b > 0.0) begin
+        #(hold_b);
+        hold_b = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -142,6 +169,9 @@ module rate_switch_tb;
   int      short_phases = 0;
   int      periods_a    = 0;
   int      periods_b    = 0;
+  bit      sweeping     = 1'b0;
+  realtime sweep_min    = 1.0e9;
+  string   where        = "";
 
   always @(core_clk) begin
     if (measuring && seen_edge) begin
@@ -153,12 +183,14 @@ module rate_switch_tb;
         if (width < min_low)
           min_low = width;
       end
+      if (sweeping && width < sweep_min)
+        sweep_min = width;
       if (width < PHASE_FLOOR) begin
         short_phases++;
         if (core_clk)
-          error($sformatf("short low phase of %0.3f ps", width));
+          error($sformatf("short low phase of %0.3f ps%s", width, where));
         else
-          error($sformatf("short high phase of %0.3f ps", width));
+          error($sformatf("short high phase of %0.3f ps%s", width, where));
       end
     end
     if (measuring && core_clk == 1'b1) begin
@@ -173,6 +205,19 @@ module rate_switch_tb;
     end
     last_edge = $realtime;
     seen_edge = measuring;
+  end
+
+  // ==========================================================================
+  // PLL gate overlap
+  // ==========================================================================
+
+  int both_open = 0;
+
+  always @(enable_a or enable_b) begin
+    if (enable_a && enable_b) begin
+      both_open++;
+      error($sformatf("both PLL gates enabled%s", where));
+    end
   end
 
   // ==========================================================================
@@ -323,6 +368,8 @@ module rate_switch_tb;
     end while (!status[0]);
   endtask
 
+  int switches = 0;
+
   // The select changes at a chosen delay after a pll_a edge, and pll_b runs
   // at an unrelated phase, so the sweep meets both clocks at many phases.
   task automatic switch_rate(bit to_b, realtime delay);
@@ -339,6 +386,7 @@ module rate_switch_tb;
     @(posedge pll_a_clk);
     #(delay);
     rate_sel = to_b;
+    switches++;
     $display("SWITCH to pll_%s at %0.3f ps after a pll_a rise and %0.3f ps after a pll_b rise",
              to_b ? "b" : "a", $realtime - rise_a, $realtime - rise_b);
     #(SETTLE_WAIT);
@@ -353,6 +401,115 @@ module rate_switch_tb;
     repeat (cycles)
       @(negedge core_clk);
     loading = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Undone switches
+  // ==========================================================================
+
+  int undo_cases     = 0;
+  int undo_failed [2] = '{0, 0};
+
+  // Checked at a falling edge of the selected PLL, half a period after the
+  // last rising edge of both it and the core clock
+  task automatic check_source(bit on_b);
+    realtime period;
+    realtime source_rise;
+    if (on_b) begin
+      @(negedge pll_b_clk);
+      period      = 2.0 * PLL_B_HALF;
+      source_rise = rise_b;
+    end else begin
+      @(negedge pll_a_clk);
+      period      = 2.0 * PLL_A_HALF;
+      source_rise = rise_a;
+    end
+    if (last_period < period - 0.1 || last_period > period + 0.1 ||
+        last_rise < source_rise - 0.1 || last_rise > source_rise + 0.1)
+      error($sformatf("core clock not running from pll_%s (period %0.3f ps, last rise %0.3f ps)%s",
+                      on_b ? "b" : "a", last_period, last_rise, where));
+    if (enable_a != !on_b || enable_b != on_b)
+      error($sformatf("gate enables a %0b b %0b on pll_%s%s",
+                      enable_a, enable_b, on_b ? "b" : "a", where));
+  endtask
+
+  function automatic realtime wrap_b(realtime value);
+    return value - 2.0 * PLL_B_HALF * $floor(value / (2.0 * PLL_B_HALF));
+  endfunction
+
+  // The pll_b phase is its time since its last rise, seen at a pll_a rise.
+  // The PLLs run at 34:25, so their phase hardly drifts. Each case sets it
+  // by lengthening one low phase of the PLL whose gate is closed, and
+  // returns at the pll_a rise that has the phase.
+  task automatic set_phase(bit home, realtime phase);
+    realtime start;
+    realtime next_b;
+    realtime seen;
+    if (!home) begin
+      @(posedge pll_b_clk);
+      #1.0;
+      start = rise_a + 2.0 * PLL_A_HALF *
+              $ceil((rise_b + 6.0 * PLL_B_HALF - rise_a) / (2.0 * PLL_A_HALF));
+      hold_b = wrap_b(start - phase - rise_b);
+    end else begin
+      @(posedge pll_a_clk);
+      #1.0;
+      next_b = rise_b + 2.0 * PLL_B_HALF;
+      while (next_b + phase < rise_a + 2.0 * PLL_A_HALF)
+        next_b += 2.0 * PLL_B_HALF;
+      start  = next_b + phase;
+      hold_a = start - rise_a - 2.0 * PLL_A_HALF;
+    end
+
+    do
+      @(posedge pll_a_clk);
+    while ($realtime < start - 1.0);
+    seen = wrap_b($realtime - rise_b - phase + 1.0) - 1.0;
+    if ($realtime > start + 0.01 || seen < -0.01 || seen > 0.01)
+      error($sformatf("pll_b phase %0.3f ps at a pll_a rise, expected %0.3f ps",
+                      wrap_b($realtime - rise_b), phase));
+  endtask
+
+  // rate_sel leaves the running source 1 ps after a pll_a rise and returns
+  // after the undo time, so the core clock must stay on or come back to
+  // that source.
+  task automatic undo_case(realtime phase, realtime undo);
+    bit home;
+    int earlier;
+    home    = rate_sel;
+    earlier = errors;
+    where   = $sformatf(" (from pll_%s, pll_b phase %0.0f ps, undone after %0.0f ps)",
+                        home ? "b" : "a", phase, undo);
+    set_phase(home, phase);
+    #1.0;
+    rate_sel = !home;
+    #(undo);
+    rate_sel = home;
+    #(UNDO_SETTLE);
+    check_source(home);
+    undo_cases++;
+    if (errors != earlier)
+      undo_failed[home]++;
+    where = "";
+  endtask
+
+  // The interface lets rate_sel change only while paused, and the block
+  // stays paused through the sweep.
+  task automatic undo_sweep();
+    check_source(rate_sel);
+    host_write(ADDR_CONTROL, 32'h1);
+    wait_paused();
+    in_pause = 1'b1;
+
+    sweeping = 1'b1;
+    for (int p = 0; p * PHASE_STEP < 2.0 * PLL_B_HALF; p++)
+      for (int u = 0; UNDO_FIRST + u * UNDO_STEP <= UNDO_LAST; u++)
+        undo_case(p * PHASE_STEP, UNDO_FIRST + u * UNDO_STEP);
+    sweeping = 1'b0;
+
+    wait_paused();
+    in_pause = 1'b0;
+    host_write(ADDR_CONTROL, 32'h0);
   endtask
 
   // ==========================================================================
@@ -401,6 +558,16 @@ module rate_switch_tb;
     end
     run_load(LOAD_CYCLES);
 
+    // Undone switches from each source
+    undo_sweep();
+    run_load(LOAD_CYCLES);
+    switch_rate(1'b1, 500.0);
+    run_load(LOAD_CYCLES);
+    undo_sweep();
+    run_load(LOAD_CYCLES);
+    switch_rate(1'b0, 700.0);
+    run_load(LOAD_CYCLES);
+
     // Drain
     offering = 1'b0;
     repeat (200)
@@ -426,7 +593,7 @@ module rate_switch_tb;
 
     $display("FIGURE rate_switch_min_high_ps %0.3f", min_high);
     $display("FIGURE rate_switch_min_low_ps %0.3f", min_low);
-    $display("FIGURE rate_switch_switches %0d", 2 * SWITCH_PAIRS);
+    $display("FIGURE rate_switch_switches %0d", switches);
     $display("FIGURE rate_switch_results %0d", sent);
     $display("FIGURE rate_switch_events %0d", 8 * sent);
     $display("FIGURE rate_switch_load_cycles %0d", load_cycles);
@@ -434,6 +601,11 @@ module rate_switch_tb;
     $display("FIGURE rate_switch_periods_a %0d", periods_a);
     $display("FIGURE rate_switch_periods_b %0d", periods_b);
     $display("FIGURE rate_switch_short_phases %0d", short_phases);
+    $display("FIGURE rate_switch_undo_cases %0d", undo_cases);
+    $display("FIGURE rate_switch_undo_failed_from_a %0d", undo_failed[0]);
+    $display("FIGURE rate_switch_undo_failed_from_b %0d", undo_failed[1]);
+    $display("FIGURE rate_switch_undo_min_phase_ps %0.3f", sweep_min);
+    $display("FIGURE rate_switch_undo_both_open %0d", both_open);
     if (errors != 0) begin
       $display("CHECK FAIL (%0d errors)", errors);
       $fatal(1);

@@ -64,6 +64,7 @@ module scan_mode_gate_tb;
   localparam realtime SCAN_HALF        = 5000.0;
   localparam realtime PHASE_FLOOR      = 588.0;
   localparam realtime SETTLE_WAIT      = 20000.0;
+  localparam realtime TOKEN_RELEASE    = 4000.0;
   localparam realtime SWITCH_TOLERANCE = 0.01;
   localparam realtime EXIT_EARLY       = 150.0;
   localparam realtime SCAN_HIGH_EARLY  = 300.0;
@@ -178,6 +179,23 @@ module scan_mode_gate_tb;
     #(REG_START);
     forever #(REG_HALF) reg_clk = ~reg_clk;
   end
+
+  // ==========================================================================
+  // Select token at power-up
+  // ==========================================================================
+
+  // The token flops of the PLL select have no reset, so a four-state run
+  // would keep them unknown. Their D inputs are held low over the first PLL
+  // edges, as power-up leaves them at some value.
+`ifdef RSG_TOKEN_A
+  initial begin
+    force `RSG_TOKEN_A.delayed_D = 1'b0;
+    force `RSG_TOKEN_B.delayed_D = 1'b0;
+    #(TOKEN_RELEASE);
+    release `RSG_TOKEN_A.delayed_D;
+    release `RSG_TOKEN_B.delayed_D;
+  end
+`endif
 
   // ==========================================================================
   // Failure record

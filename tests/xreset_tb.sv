@@ -18,7 +18,7 @@ module xreset_tb;
   localparam realtime REG_START   = 3700.0;
   localparam realtime TIME_LIMIT  = 20000000.0;
 
-  // The select flops settle within two edges of each PLL and the reset then
+  // The select flops settle within three edges of each PLL and the reset then
   // acts at the third core edge, so the core outputs are judged from the
   // twelfth pll_a edge. The reg domain resets at its third edge.
   localparam int      CORE_ARM    = 12;
@@ -103,6 +103,23 @@ module xreset_tb;
   end
 
   // ==========================================================================
+  // Select power-up
+  // ==========================================================================
+
+  // The token flops have no reset and would keep the X of the unfilled
+  // select synchronizers, so they are held at 0 until pll_b has clocked three
+  // times.
+  initial begin
+    force dut.u_clock_control.pass_a = 1'b0;
+    force dut.u_clock_control.pass_b = 1'b0;
+    repeat (3)
+      @(posedge pll_b_clk);
+    @(negedge pll_b_clk);
+    release dut.u_clock_control.pass_a;
+    release dut.u_clock_control.pass_b;
+  end
+
+  // ==========================================================================
   // Failure record
   // ==========================================================================
 
@@ -133,6 +150,14 @@ module xreset_tb;
     a_edges = a_edges + 1;
     if (a_edges == CORE_ARM)
       core_armed = 1'b1;
+  end
+
+  // Core clock root
+  wire core_clk = dut.u_clock_control.core_clk;
+
+  always @(core_clk) begin
+    if (core_armed && $isunknown(core_clk))
+      error("X or Z on the core clock");
   end
 
   always @(negedge pll_a_clk) begin
