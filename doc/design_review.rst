@@ -45,7 +45,7 @@ A second reading of the plan gave the five cases below, each of which held for t
    :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
    :widths: 5, 35, 8, 32, 20
 
-   "2R1", "A window one short of full holds the pipeline, so a rewrite of its head waits until the head issues unchanged at its old time, and the rewrite then goes out late as a second pulse.", "serious", "The hold rule is exact. It holds only for a word that adds an entry to a window that will be full, so a rewrite of a pending entry never holds, and a program that needs at most N entries per window never holds.", "``test=window``"
+   "2R1", "A window one short of full holds the pipeline, so a rewrite of its head waits until the head issues unchanged at its old time, and the rewrite then goes out late as a second pulse.", "serious", "The hold rule is exact. It holds only for a word that adds an entry to a window that will be full, so a rewrite of a pending entry never holds, and a program that needs at most N - 1 entries per window never holds.", "``test=window``"
    "2R2", "A late word sorted ahead of an on-time entry delays it by a cycle, and the delayed entry issues without a late flag or a miss.", "serious", "Dispatch sets the late flag and counts a miss when an entry issues after its time without the flag.", "``test=rewrite``"
    "2R3", "Neighbours switch their clocks on other edges than the block, so a rate switch under load repeats or loses a transfer.", "serious", "Switch sequence with PAUSE. Both ports are idle while paused, so no edge order matters.", "``test=rate``, ``make check-rate-switch``"
    "2R4", "After a host reset, a slot held in the pipeline returns and answers the next host request with the wrong data.", "serious", "A slot in flight at a host reset is cancelled and its response discarded. No new access starts until it has returned.", "``test=reset_reg``"
@@ -130,14 +130,31 @@ listed below.
    "H5", "The register tree's test mux is an AND-OR cell without a clock gate. A change of ``scan_mode`` while ``reg_clk`` runs cuts a phase at the register tree root short (536.3 ps at SS on release 1.3's netlist), and the rule named only ``core_rst_n``.", "serious", "The rule now requires ``reg_rst_n`` asserted as well, so the short phase falls in the register port's reset. The bench fails on a short phase out of that reset, and a second bad case leaves ``reg_rst_n`` high.", "``make check-scan-mode-gate``, bad case ``reg_out_of_reset``, run 12"
    "H6", "On release 1.2's netlist the same legal changes give runts at the core root: a high phase of 234.5 ps at SS when ``scan_mode`` rises 200 ps after a PLL A edge, since the AND-OR select cuts the PLL leg without a clock gate, and phases of 482.3 to 785.3 ps on the exits to ``pll_b``.", "moderate", "None for release 1.2, which release 1.3 replaces. The runts fall in the core reset that the rule requires. Release 1.3 cuts the PLL legs at the gates' enables and gives no runt.", "The bench run by hand on release 1.2's netlist from run 11 (run record)"
 
+Review of release 1.3's function
+================================
+
+Four defects of release 1.3 lose or double events, lose a host write, or cut the core
+clock period, each on input that the documents allow. Each is mended in the RTL of
+release 1.4 and has a test that fails on release 1.3's RTL. They are listed below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 5, 35, 8, 32, 20
+
+   "F1", "A window whose entries lie more than 2^31 apart need not be in order, and the insert placed the new word at two slots: words A, B and a late C left the window as C, B, C, so C issued twice and A never.", "serious", "The flags of the remaining entries are made a prefix, so the new entry goes before the first remaining entry that it precedes, or last. Section 6.2 of the specification states that place.", "``test=wrap`` (window order over 2^31, and the same with a rewrite)"
+   "F2", "The port took a request only once the synchronized acknowledge of the previous access had fallen, several ``reg_clk`` edges after ``host_ack``. A back-to-back write withdrawn after the edge at which the interface says that it is taken was never carried out or acknowledged.", "serious", "The payload is taken at the first edge with ``host_req`` high and ``host_ack`` low after the previous access, held pending, and sent once the synchronized acknowledge is low.", "``test=regs`` (request withdrawn)"
+   "F3", "Each PLL side's request saw only the other side's enable, so ``rate_sel`` changed back within the synchronizer latency opened both clock gates, with a 4.4 ps phase at the core root.", "serious", "The two sides pass a token by toggle flops through two-flop synchronizers, and a gate opens only while its side holds the token, which it gives up with its enable low. The crossing entries say so. The switch now takes up to 13.9 ns, and the rate switch sequence waits 10 cycles of the slower PLL.", "Undo sweep of ``make check-rate-switch`` (2,048 cases, zero delay)"
+   "F4", "On time was ``sd(T, C) >= 1`` and issue ``sd(C, T) >= 0``, which are not complements at a difference of exactly 2^31, so such a word was counted as a miss and then issued on time with the late flag.", "minor", "A word is on time exactly when ``sd(C, T) < 0``, for an insert and a rewrite.", "``test=wrap`` (word 2^31 ahead, insert and rewrite)"
+
 Mutant survivors
 ================
 
 The mutants check of ``signoff`` draws 30 mutants over the whole design and 20 over the
-control logic. With the ``scan_rest`` step of ``test=rate``, which caught the two
-survivors in the new clock select, the bench leaves one survivor in each set (29 of 30 and
-19 of 20), both in the reset of entry 6 of ``u_coprocessor.op_write``
-(mutant 22 sends that reset write to entry 2, mutant 103 drops it). The entry then keeps
+control logic. On release 1.4's RTL the bench leaves two survivors in the first set and one
+in the second (28 of 30 and 19 of 20).
+
+Mutants 21 and 104 lie in the reset of entry 6 of ``u_coprocessor.op_write`` (mutant 21
+sends that reset write to entry 2, mutant 104 drops it). The entry then keeps
 its write select through a core reset. No port can show this, because the select acts
 only through the register file write at the first stage edge after release, and that
 write carries zero. ``wdata_q`` is cleared by the same reset on the free core clock, the
@@ -146,3 +163,10 @@ so ``reg_file[6]`` takes 0, its own reset value. At the same edge the select is 
 again from ``write_next``. This needs the internal reset to span three core edges, which
 the specified minimum of four core clock cycles on ``core_rst_n`` guarantees. A reset
 shorter than the specification allows could show the fault.
+
+Mutant 8 holds ``u_host_port.core_ready_q`` at 1, so that ``host_ack`` waits only for the
+synchronized core reset ``core_ready`` and not for its copy one ``reg_clk`` edge later. The
+two differ only when the acknowledge of an access that waited through a core reset
+reaches the port at the edge at which ``core_ready`` rises, and ``host_ack`` then rises one
+edge earlier. No rule of the interface fixes that edge, so no test of the specification
+can tell the two apart, and the mutant is left as a survivor.

@@ -39,14 +39,14 @@ Clocks
 ======
 
 The block makes its core clock from both PLL clocks and does not export it. Each PLL pin
-drives its own clock gate (``u_gate_a``, ``u_gate_b``, ``ICGx1``) directly, and a
-two-flop select synchronizer on the same PLL clock, hung on a buffer of its own, drives
-the gate's enable. The enables are cross-coupled, so a gate opens only after the other
-gate's enable has been seen low. The two gated clocks and ``scan_clk`` meet in one
-``AO222x2`` cell (``u_clock_control.u_core_mux.u_out``), which passes the gated PLL clocks
-while ``scan_mode`` is 0 and ``scan_clk`` while it is 1. Its output is the root of the
-core tree and the source of the generated clock ``core_clk`` in the constraints.
-``reg_clk`` passes one ``AO22x2`` cell (``u_clock_control.u_reg_mux.u_out``), which
+drives its own clock gate (``u_gate_a``, ``u_gate_b``, ``ICGx4DC``) directly, and six
+select flops on the same PLL clock, hung on a buffer of their own, drive the gate's
+enable. The two sides pass a token through two-flop synchronizers, and a gate opens only
+while its side holds the token, so the two gates are never open together, whatever
+``rate_sel`` does. The gated clocks meet in a NOR (``u_core_mux.u_or``), and a NAND
+(``u_clock_control.u_core_mux.u_out``) passes it while ``scan_mode`` is 0 and ``scan_clk``
+while it is 1. The NAND's output is the root of the core tree and the source of the
+generated clock ``core_clk`` in the constraints. ``reg_clk`` passes one ``AO22x2`` cell (``u_clock_control.u_reg_mux.u_out``), which
 selects ``scan_clk`` in ``scan_mode``. All of these cells sit in an 8 um square at the
 north edge (x = 51.6 to 59.6 um), at the east end of the center strip under the clock
 pins. The clock pins are listed below.
@@ -60,8 +60,8 @@ Pin            Frequency  Period      Use
 ``scan_clk``   100 MHz    10 ns       Both trees when ``scan_mode`` is 1
 =============  =========  ==========  ===========================================================
 
-In release 1.3 the select is two inverting stages after clock gates of ``ICGx4DC`` size
-(specification, section 13.1). Its rise and fall delays cancel only for the edge that the
+The NOR and the NAND are balanced against the clock gate (specification, section 13.1).
+Their rise and fall delays cancel only for the edge that the
 specification's driver, ``BUFx4_ASAP7_75t_R``, gives on the routed pin net, so the chip's
 clock distribution must deliver each PLL clock to ``pll_a_clk`` and ``pll_b_clk`` as that
 driver would, with the requirements below. The windows are figures of the routed ECO
@@ -93,14 +93,13 @@ after ``pll_a_clk`` in ``func_hi`` and 289.2 to 338.9 ps (mean 311.0 ps) after
 
 The two PLL clocks are asynchronous to each other, and both must run whenever the block
 is in use. The select flops have no reset, and the core clock is valid once both PLL
-clocks have run for 8 cycles of the slower one.
+clocks have run for 10 cycles of the slower one.
 
 The port budgets of section 3 count from the mean clock arrival at the block's registers,
 so each neighbour balances the clock of its own port registers to that arrival. It is
 measured from the clock pin (for the core clock, the pin of the mode's PLL), midway
 between early and late arrival, over every flop of the tree with the SRAMs left out. The
-figures of run 7 are given in section 10. The neighbours take the arrival from the run
-that is handed off.
+figures of the handed-off run are given in section 10.
 
 Port budgets
 ============
@@ -179,15 +178,15 @@ selects change in step 2.
 1. Set CONTROL.PAUSE and wait until STATUS.PAUSED reads 1. From then ``res_ready`` and
    every ``evt_valid`` bit stay low, and the time counter stands.
 2. Change ``rate_sel`` and the neighbours' clock selects, in any order.
-3. Wait at least 8 cycles of the slower PLL clock (12.8 ns).
+3. Wait at least 10 cycles of the slower PLL clock (16 ns).
 4. Load TIME if the time base of the neighbours requires it.
 5. Clear CONTROL.PAUSE.
 
-Both PLL clocks must run from step 2 to the end of step 3. The select synchronizers stop
-the old source within 3 of its cycles and start the new one within 3 of its own, so the
-core clock stops for at most 6 cycles of the slower clock. It must restart without a phase
-under 588 ps at the select output. The RTL meets this, and the routed netlist misses it
-in steady ``pll_a`` as well as across the switches (section 10).
+Both PLL clocks must run from step 2 to the end of step 3. The old source gives its last
+edge within 4 of its cycles, and the new source its first within 5 of its own cycles after
+the token has passed, so the switch ends within 13.9 ns and the core clock stops for at
+most 6 cycles of the slower clock. It restarts without a phase under 588 ps at the core
+clock root, also when ``rate_sel`` changes back during the switch (section 10).
 No port carries a transfer while the block is paused, so the order in which the blocks
 switch does not matter. A register access waits while the core clock stops and is not
 lost. When TIME is loaded, entries whose time falls within the pause issue after it with
@@ -217,7 +216,7 @@ Reset           Domain clock        Minimum assertion               Seen at the 
 The clock of a domain must run while its reset is asserted, because the domain enters
 reset only at an edge of its own clock. At power-up both resets are held until the clocks
 run, and the 4 cycles of the core clock count from the time both PLL clocks have run for
-8 cycles of the slower one. The resets may be released in either order. A reset of one
+10 cycles of the slower one. The resets may be released in either order. A reset of one
 domain alone leaves the other running, as given in section 7 of the interface document.
 
 A register access that the core had carried out before a core reset, but that had not
@@ -233,7 +232,7 @@ shift.
 Scan
 ====
 
-Every functional flop is a scan flop (``SDFH``) except the four select flops on
+Every functional flop is a scan flop (``SDFH``) except the twelve select flops on
 ``pll_a_clk`` and ``pll_b_clk``. The flops are stitched by placement into eight chains,
 each from ``scan_in[k]`` through a buffer at the pin to ``scan_out[k]``. Chain 0 begins
 with the ``reg_clk`` flops, and a lockup latch (``u_scan_lockup``, ``DLLx1`` on the ``reg_clk``
@@ -259,6 +258,9 @@ Functional      0              0                PLL and ``reg_clk``   ``func_hi`
 Shift           1              1                ``scan_clk``          ``scan_shift``
 Capture         1              0                ``scan_clk``          None
 ==============  =============  ===============  ====================  =======================
+
+With ``scan_enable`` at 0 both domains work as in the functional modes on ``scan_clk``, and
+each reset acts at the first ``scan_clk`` edge after it changes.
 
 ``scan_mode`` must change only while ``core_rst_n`` and ``reg_rst_n`` are asserted and
 ``scan_clk`` is low. The core clock select then gives no phase at the core root shorter

@@ -175,8 +175,8 @@ handshake with these rules:
 5. ``host_ack`` is low while the ``reg_clk`` domain is in reset and while the core reset,
    synchronized to ``reg_clk``, is asserted.
 
-The port takes ``host_we``, ``host_addr`` and ``host_wdata`` at the first edge at which
-``host_req`` is high and the acknowledge of the previous access has fallen. The latency of an
+The port takes ``host_we``, ``host_addr`` and ``host_wdata`` at the first edge, after the
+previous access has completed, at which ``host_req`` is high and ``host_ack`` is low. The latency of an
 access is not fixed. It includes a two-flop synchronizer in each direction and, for a slot
 access, the pipeline from IN to EV and any hold, so the host waits for ``host_ack``. An
 access completes only while the core clock runs. ``host_addr`` is a word address.
@@ -284,7 +284,9 @@ Reset           Seen at the ports
                 ``host_ack`` stays low while the reg domain sees the reset. A pending
                 access waits and is carried out after release. An access that the core had
                 already carried out, but whose ``host_ack`` had not been given, is carried
-                out again after release.
+                out again after release. An SRAM access that a stage presents at the edge
+                at which the reset takes effect is still carried out, one edge later when
+                the pipeline is held.
 ``reg_rst_n``   ``host_ack`` low and ``host_rdata`` zero. The core clears its side of the
                 handshake and otherwise runs on, with results and events unaffected. A slot
                 access in flight, issued or not, is still carried out, a write included,
@@ -353,7 +355,8 @@ Host staging                  One STAGE register serves branch and decode commit
 Two host accesses             Never meet. The port carries one access at a time, and a slot has finished
                               before its access completes.
 Request withdrawn             An access whose ``host_req`` falls after the port has taken it is still
-                              carried out and acknowledged.
+                              carried out and acknowledged. The host raises ``host_req`` again only
+                              after that acknowledge.
 Slot and lanes, one register  Never in one cycle, because a slot and a result are never in one stage.
                               Ordered as slot and results.
 Two lanes, one register       The highest-numbered lane's value is written. All lanes of a result read

@@ -184,16 +184,16 @@ Window write
 
 The WR stage acts in a cycle where ``hold_q`` is low and the EV word of the channel is a
 result word with its valid bit set. A word with the rewrite bit clear is inserted. It is
-on time when ``sd(T, C) >= 1`` and is marked late otherwise.
+on time when ``sd(C, T) < 0`` and is marked late otherwise.
 
 A word with the rewrite bit set looks for its target, which is the lowest-indexed valid
 entry with the same tag (the earliest entry of that tag). When a target exists and is not
 entry 0 issuing in the same cycle, the target is removed and the word is inserted in
-order, on time when ``sd(T, C) >= 1``. When there is no target, or the target is entry 0
+order, on time when ``sd(C, T) < 0``. When there is no target, or the target is entry 0
 issuing in that cycle, the word is inserted in order and marked late whatever its time.
 
-An insert in order places the new entry after every remaining entry e with
-``sd(T, e.time) >= 0`` and before the rest. A WR miss is counted when the new entry is
+An insert in order places the new entry before the first remaining entry e with
+``sd(T, e.time) < 0``, or last when there is none. A WR miss is counted when the new entry is
 marked late. Late words are never dropped. Both WR and dispatch use the window as it
 stands at the start of the cycle, so removing the issued head, removing a rewrite target
 and inserting can all happen at one edge, and a new word can issue in the next cycle at
@@ -235,7 +235,7 @@ repeated. The hold rule is exact and is evaluated for each channel c in every cy
 
 The pipeline therefore holds only when a word that adds an entry meets a window that will
 be full. A rewrite of a pending entry never holds, and a program whose windows never need
-more than N entries never holds. The hold is shared by all channels, so while one channel
+more than N - 1 entries never holds. The hold is shared by all channels, so while one channel
 holds, the words of the other channels wait in EV with it.
 
 ``res_ready`` is a register loaded with ``!pause_q & !hold_next & !slot_next`` while the
@@ -318,13 +318,14 @@ The core clock source is changed only while the block is paused, in this order:
 
 1. Set CONTROL.PAUSE and wait until STATUS.PAUSED reads 1.
 2. Change ``rate_sel``.
-3. Wait at least 8 cycles of the slower clock.
+3. Wait at least 10 cycles of the slower clock.
 4. Reload TIME if the time base of the neighbours requires it.
 5. Clear CONTROL.PAUSE.
 
-The select synchronizers turn the old source off within 3 of its cycles and the new one on
-within 3 of its own, so the switch ends within 6 cycles of the slower clock. The wait of
-8 cycles leaves 2 cycles of margin. Neighbours that switch on other edges see no transfer,
+The old source gives its last edge within 4 of its cycles and passes the token at the
+next, and the new source gives its first edge within 5 of its own cycles after that, so the
+switch ends within 13.9 ns, or 8.7 cycles of ``pll_b``. The wait of 10 cycles leaves 2.1 ns
+of margin. Neighbours that switch on other edges see no transfer,
 because both ports are idle while paused. When TIME is reloaded, events whose time fell
 within the pause are issued after it with the late flag and counted as misses.
 
@@ -358,10 +359,11 @@ its stage holds an access or a result. The wrappers map to kit cells as listed b
 Wrapper                           Implementation
 ================================  ==============================================================
 ``clock_gate``                    ``ICGx1_ASAP7_75t_SL`` (``u_icg``), test enable on
-                                  ``scan_enable`` at the stage gates and tied low at the PLL
-                                  gates
-``clock_select``                  ``AO222x2_ASAP7_75t_SL`` (``u_out``) and an INV on the
-                                  select, in SLVT
+                                  ``scan_enable``, at the stage gates
+``pll_gate``                      ``ICGx4DC_ASAP7_75t_SL`` (``u_icg``) with its test enable
+                                  tied low, behind an ``AND2x2`` scan cut (``u_cut``)
+``clock_select``                  ``NOR2x1p5_ASAP7_75t_L`` (``u_or``), ``NAND2x2`` scan gate,
+                                  ``NAND2x1p5`` root (``u_out``) and an INV on the select
 ``clock_mux2``                    ``AO22x2_ASAP7_75t_SL`` (``u_out``) and an INV on the select,
                                   in SLVT
 ``sync_cell``, ``reset_sync``     Two behavioural flops, without reset
@@ -372,13 +374,17 @@ Clocks and modes
 ================
 
 The core clock is made in ``clock_control``. Each of ``pll_a_clk`` and ``pll_b_clk`` passes
-an ICG whose enable comes from a two-flop synchronizer on its own clock. The enables are
-cross-coupled, so a source is enabled only after the other is seen disabled. One AND-OR
-cell (``u_core_mux``) combines the two gated clocks and selects ``scan_clk`` instead when
-``scan_mode`` is high, so a single cell lies between the PLL clock gates and the root of the
-core tree. The ``reg_clk`` path has one AND-OR test mux. The four
-select flops have no reset. They settle once both PLLs run, with the unselected side at 0.
-The clocks defined by the constraints are listed below.
+a clock gate whose enable is a flop on its own clock. The two sides pass a token between
+them with a toggle flop each, which the other side sees through a two-flop synchronizer,
+and each side takes ``rate_sel`` through a two-flop synchronizer of its own. A side opens
+its gate only while it holds the token and gives the token up only once its enable is low,
+so the two gates are never open together, however ``rate_sel`` moves. A ``rate_sel`` pulse
+or a switch cancelled at once can stop the clock for some cycles but cannot shorten a phase.
+A NOR combines the two gated clocks, and a NAND at the root of the core tree
+(``u_core_mux.u_out``) passes it, or ``scan_clk`` when ``scan_mode`` is high (section
+Select ECO). The ``reg_clk`` path has one AND-OR test mux. The twelve select flops have no
+reset. They settle within 10 cycles of the slower PLL once both PLLs run, with the
+unselected side at 0. The clocks defined by the constraints are listed below.
 
 ============  ======================  ========================  ===================================
 Clock         Period                  Modes                     Source
@@ -406,37 +412,9 @@ Mode            Core tree              Register tree          Use
 ==============  =====================  =====================  ================================
 
 The half period of ``pll_a`` is 588.24 ps, so the specification's floor of 588 ps for a
-phase at the mux output leaves 0.24 ps for duty loss in the clock gate and the select
-cell. Both PLL legs pass the same kind of input pair of that cell. The loss is measured on
-the netlist with SDF at SS and FF, and a phase under 588 ps is reported as a miss with its
-figure.
-
-The select is one ``AO222x2`` cell rather than a pair of matched inverting stages, because
-it puts one cell between the clock gates and the root. ``make duty-study`` times the
-clock gate and candidate select stages alone in OpenSTA on the kit's Liberty, with a 20 ps
-edge at the PLL pin and the root buffer's pin plus 2 fF as load, and gives the loss
-(rise delay minus fall delay, in magnitude) listed below in ps.
-
-=============================================  =======  =======  =================  ===========
-Clock gate and select                          SS       FF       Worst, load ±20%   50 ps edge
-=============================================  =======  =======  =================  ===========
-``ICGx1`` and ``AO222x2`` (as built)           7.405    3.299    7.513              10.125
-``ICGx1`` and ``OR2x2``                        3.443    1.881    3.650              6.323
-``ICGx1``, ``INVx2`` and ``INVx2``             0.648    1.000    1.078              3.504
-``ICGx1``, ``NAND2x1p5`` and ``NAND2x1p5``     0.904    0.836    1.399              3.462
-``ICGx2``, ``NOR2x1p5`` and ``INVx3``          0.024    0.072    0.184              2.792
-=============================================  =======  =======  =================  ===========
-
-Matched inverting pairs cut the loss to about 1 ps. Of 113,040 combinations of gate size,
-pair sizes, flavours and added load, 281 stay under 0.235 ps at both corners with the
-nominal edge, and the last row is the best of them over a ±20% load. Every one of them
-loses more than 2 ps with a 50 ps edge at the PLL pin, because the clock gate's own rise
-and fall delays depend on the input edge. The floor can therefore be met only with the
-PLL edge at the block pin held to within a few ps of the value the pair was tuned for.
-The study leaves out wires and variation. On run 7's
-routed netlist with SDF, ``make check-rate-switch-gate`` measured a shortest phase of
-581.1 ps at SS and 585.7 ps at FF, a loss of 7.1 and 2.6 ps, close to the study's figures
-for the select as built.
+phase at the root leaves 0.24 ps for duty loss from the PLL pin through the clock gate and
+the select. The loss is measured on the routed netlist with SDF at SS and FF, and a phase
+under 588 ps is reported as a miss with its figure.
 
 Select ECO
 ----------
@@ -463,9 +441,9 @@ Instance (``u_clock_control.``)           Cell                          Connecti
 
 The NOR and the NAND at the root form two inverting stages whose rise and fall delays,
 together with the clock gate's, cancel from the PLL pin to the root. In a scan mode each
-PLL leg is cut at its clock gate's enable, after the synchronizer, so that the gate closes
+PLL leg is cut at its clock gate's enable, after the enable flop, so that the gate closes
 on its next low phase and exactly one leg can reach the root in every mode. A cut at the
-synchronizer request would let a PLL leg run for up to three of its cycles after
+select synchronizer's input would let a PLL leg run for up to four of its cycles after
 ``scan_mode`` rises. The scan clock passes the NAND gate ``u_scan_gate`` and the root
 NAND, two fast stages in place of the AND-OR input of release 1.2, so that the scan tree
 insertion moves little against the register tree.
