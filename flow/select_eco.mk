@@ -29,28 +29,47 @@ $(SELECT)/route.stamp: $(SELECT)/select_edit.odb $(SELECT_TCL) FORCE
 	$(stamp)
 
 # A pin without an access point (DRT-1231) ends the router's session; the
-# pass is run again with that pin's net routed anew, up to four times
-SELECT_ACCESS_PINS := $(SELECT)/reports/access_pins.txt
-
-$(SELECT)/select_route.odb: $(SELECT)/route.stamp
+# pass is run again with that pin's net routed anew, up to four times. The
+# arguments are the pass and its file of such pins.
+define select_route
 	@mkdir -p $(SELECT)/logs $(SELECT)/reports
-	@rm -f $(SELECT)/logs/route_*.log
+	@rm -f $(SELECT)/logs/$(1)_*.log
 	@for attempt in 1 2 3 4; do \
-	   echo "select_eco route: attempt $$attempt"; \
-	   if SELECT_PASS=route SELECT_ACCESS_PINS=$(SELECT_ACCESS_PINS) \
+	   echo "select_eco $(1): attempt $$attempt"; \
+	   if SELECT_PASS=$(1) SELECT_ACCESS_PINS=$(2) \
 	        $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) \
-	        -log $(SELECT)/logs/route_$$attempt.log flow/select_eco.tcl > /dev/null 2>&1; then \
-	     grep -h '^select_eco' $(SELECT)/logs/route_$$attempt.log; exit 0; \
+	        -log $(SELECT)/logs/$(1)_$$attempt.log flow/select_eco.tcl > /dev/null 2>&1; then \
+	     grep -h '^select_eco' $(SELECT)/logs/$(1)_$$attempt.log; exit 0; \
 	   fi; \
 	   pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	          $(SELECT)/logs/route_$$attempt.log | head -1); \
-	   if [ -z "$$pin" ]; then tail -20 $(SELECT)/logs/route_$$attempt.log; exit 1; fi; \
-	   echo "select_eco route: attempt $$attempt stopped at $$pin (DRT-1231)"; \
-	   echo "$$pin" >> $(SELECT_ACCESS_PINS); \
+	          $(SELECT)/logs/$(1)_$$attempt.log | head -1); \
+	   if [ -z "$$pin" ]; then tail -20 $(SELECT)/logs/$(1)_$$attempt.log; exit 1; fi; \
+	   echo "select_eco $(1): attempt $$attempt stopped at $$pin (DRT-1231)"; \
+	   echo "$$pin" >> $(2); \
 	 done; \
-	 echo "select_eco route: no route after four attempts"; exit 1
+	 echo "select_eco $(1): no route after four attempts"; exit 1
+endef
 
-$(SELECT)/final.stamp: $(SELECT)/select_route.odb $(SELECT_TCL) FORCE
+$(SELECT)/select_route.odb: $(SELECT)/route.stamp
+	$(call select_route,route,$(SELECT)/reports/access_pins.txt)
+
+# Hold at FF in scan_shift on the routed select, then a route of the nets of
+# its buffers
+$(SELECT)/hold.stamp: $(SELECT)/select_route.odb $(SELECT_TCL) flow/extract.tcl $(SDC) FORCE
+	$(stamp)
+
+$(SELECT)/hold_edit.odb: $(SELECT)/hold.stamp
+	@mkdir -p $(SELECT)/logs
+	SELECT_PASS=hold $(OPENROAD) -log $(SELECT)/logs/hold.log flow/select_eco.tcl > /dev/null
+	@grep -h '^select_eco' $(SELECT)/logs/hold.log
+
+$(SELECT)/hold_route.stamp: $(SELECT)/hold_edit.odb $(SELECT_TCL) FORCE
+	$(stamp)
+
+$(SELECT)/hold_route.odb: $(SELECT)/hold_route.stamp
+	$(call select_route,hold_route,$(SELECT)/reports/hold_access_pins.txt)
+
+$(SELECT)/final.stamp: $(SELECT)/hold_route.odb $(SELECT_TCL) FORCE
 	$(stamp)
 
 $(SELECT)/final.odb: $(SELECT)/final.stamp

@@ -1,6 +1,6 @@
 # ============================================================================
 # select_eco.tcl
-# Duty-balanced core clock select on release 1.2
+# Duty-balanced core clock select and its hold repair
 # ============================================================================
 
 source flow/kit.tcl
@@ -18,8 +18,10 @@ file mkdir $out/reports
 # lost theirs. DRT-1231 (a pin without an access point) ends the session, so
 # make runs this pass again with the pin in SELECT_ACCESS_PINS, and the
 # pin's net loses its wires too.
-if {$pass eq "route"} {
-  read_db $out/select_edit.odb
+set routes {route {select_edit select_route} hold_route {hold_edit hold_route}}
+if {[dict exists $routes $pass]} {
+  lassign [dict get $routes $pass] route_input route_output
+  read_db $out/$route_input.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -34,7 +36,7 @@ if {$pass eq "route"} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
       }
       if {$inst eq "NULL"} {
-        error "select_eco route: no instance for pin $pin_name"
+        error "select_eco $pass: no instance for pin $pin_name"
       }
       set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
@@ -44,7 +46,7 @@ if {$pass eq "route"} {
     }
     close $stream
   }
-  puts "select_eco route: nets routed again after DRT-1231: [llength $added] [join $added { }]"
+  puts "select_eco $pass: nets routed again after DRT-1231: [llength $added] [join $added { }]"
 
   set unrouted {}
   foreach net [$block getNets] {
@@ -53,17 +55,21 @@ if {$pass eq "route"} {
       lappend unrouted [$net getName]
     }
   }
-  puts "select_eco route: [llength $unrouted] nets without wires: [join $unrouted { }]"
+  puts "select_eco $pass: [llength $unrouted] nets without wires: [join $unrouted { }]"
+  if {[llength $unrouted] == 0} {
+    file copy -force $out/$route_input.odb $out/$route_output.odb
+    exit
+  }
   # Release 1.2's routed database holds 772 markers of the router's own
   # checker across the die (drt::check_drc), which the sign-off deck passes.
   # Every later iteration sweeps the whole die for them in about 12 minutes
   # and rips up nets that the ECO did not touch, so the route stops after
   # the first repair iteration.
-  detailed_route -droute_end_iter 2 -output_drc $out/reports/route_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 2 -output_drc $out/reports/${pass}_drc.rpt -verbose 1
 
   set markers 0
-  if {[file exists $out/reports/route_drc.rpt]} {
-    set report [open $out/reports/route_drc.rpt]
+  if {[file exists $out/reports/${pass}_drc.rpt]} {
+    set report [open $out/reports/${pass}_drc.rpt]
     foreach line [split [read $report] \n] {
       if {[string match "violation type*" $line]} {
         incr markers
@@ -71,8 +77,8 @@ if {$pass eq "route"} {
     }
     close $report
   }
-  puts "select_eco route: $markers router violations"
-  write_db $out/select_route.odb
+  puts "select_eco $pass: $markers router violations"
+  write_db $out/$route_output.odb
   exit
 }
 
@@ -81,7 +87,7 @@ if {$pass eq "route"} {
 # ============================================================================
 
 if {$pass eq "final"} {
-  read_db $out/select_route.odb
+  read_db $out/hold_route.odb
   set block [ord::get_db_block]
   check_placement -verbose
 
@@ -125,12 +131,29 @@ if {$pass eq "final"} {
 # Edit
 # ============================================================================
 
-if {$pass ne "edit"} {
+if {$pass ni {edit hold}} {
   error "select_eco: unknown pass '$pass'"
 }
 
-read_db build/flow/final.odb
-read_slow_liberty
+# The hold pass times scan_shift at FF on the routed select, whose new scan
+# clock path moves the core tree in that mode against the port budgets. The
+# database is extracted in a session of its own, as in the release 1.2 ECO,
+# and the SPEF is read ahead of the constraints, since the port budgets
+# take as reference the register nearest the mean clock arrival when the
+# constraints are read. With the SDC read first, the budgets lay 12 ps off
+# sign-off's, and the worst hold read +9.1 ps where sign-off found -2.9 ps.
+if {$pass eq "edit"} {
+  read_db build/flow/final.odb
+  read_slow_liberty
+} else {
+  read_db $out/select_route.odb
+  read_corner_liberty {fast}
+  set ::env(EXTRACT_DB)   $out/select_route.odb
+  set ::env(EXTRACT_SPEF) $out/hold_fast.spef
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $out/logs/hold_extract.log 2>@1
+  read_spef -corner fast $out/hold_fast.spef
+  read_mode_sdc scan_shift
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_flow_routing
@@ -276,62 +299,87 @@ proc touches {boxes x1 y1 x2 y2} {
 
 set nets_before  [net_signatures]
 set cells_before [cell_signatures]
+
+# ----------------------------------------------------------------------------
+# Hold at FF in scan_shift
+# ----------------------------------------------------------------------------
+
+# Endpoints under the margin get delay buffers, and the placement and
+# routing steps below then serve them as they serve the select.
+if {$pass eq "hold"} {
+  set hold_margin 5.0
+  set_flow_dont_use
+
+  set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "select_eco hold: worst hold %.1f ps in scan_shift at FF, margin %.1f ps" $hold_slack $hold_margin]
+  if {$hold_slack >= $hold_margin} {
+    file copy -force $out/select_route.odb $out/hold_edit.odb
+    exit
+  }
+}
+
 global_route -start_incremental
+
+if {$pass eq "hold"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+}
 
 # ----------------------------------------------------------------------------
 # Netlist edits
 # ----------------------------------------------------------------------------
 
-set old_root  [instance u_clock_control.u_core_mux.u_out]
-set inverter  [instance u_clock_control.u_core_mux.u_select_inv]
-set root_site [$old_root getLocation]
+if {$pass eq "edit"} {
+  set old_root  [instance u_clock_control.u_core_mux.u_out]
+  set inverter  [instance u_clock_control.u_core_mux.u_select_inv]
+  set root_site [$old_root getLocation]
 
-set gated_a     [pin_net $old_root A1]
-set gated_b     [pin_net $old_root B1]
-set scan_clock  [pin_net $old_root C1]
-set scan_mode   [pin_net $old_root C2]
-set root_net    [pin_net $old_root Y]
-set scan_mode_n [pin_net $inverter Y]
-puts "select_eco edit: root net [$root_net getName], gated [$gated_a getName] [$gated_b getName],\
-      scan [$scan_clock getName] [$scan_mode getName]"
+  set gated_a     [pin_net $old_root A1]
+  set gated_b     [pin_net $old_root B1]
+  set scan_clock  [pin_net $old_root C1]
+  set scan_mode   [pin_net $old_root C2]
+  set root_net    [pin_net $old_root Y]
+  set scan_mode_n [pin_net $inverter Y]
+  puts "select_eco edit: root net [$root_net getName], gated [$gated_a getName] [$gated_b getName],\
+        scan [$scan_clock getName] [$scan_mode getName]"
 
-# PLL clock gates: resized, with scan_mode cutting the enable after the
-# synchronizer, so that the leg stops on its next low phase once scan_mode
-# rises
-foreach side {a b} {
-  set gate [instance u_clock_control.u_gate_$side.u_icg]
-  $gate swapMaster [master $gate_master]
-  set enable_pin [$gate findITerm ENA]
-  set enable     [$enable_pin getNet]
-  set cut_net    [odb::dbNet_create $block u_clock_control.u_gate_$side.enable_cut]
-  set cut        [add_cell u_clock_control.u_gate_$side.u_cut $cut_master [$gate getLocation]]
-  $enable_pin disconnect
-  [$cut findITerm A] connect $enable
-  [$cut findITerm B] connect $scan_mode_n
-  [$cut findITerm Y] connect $cut_net
-  $enable_pin connect $cut_net
+  # PLL clock gates: resized, with scan_mode cutting the enable after the
+  # synchronizer, so that the leg stops on its next low phase once scan_mode
+  # rises
+  foreach side {a b} {
+    set gate [instance u_clock_control.u_gate_$side.u_icg]
+    $gate swapMaster [master $gate_master]
+    set enable_pin [$gate findITerm ENA]
+    set enable     [$enable_pin getNet]
+    set cut_net    [odb::dbNet_create $block u_clock_control.u_gate_$side.enable_cut]
+    set cut        [add_cell u_clock_control.u_gate_$side.u_cut $cut_master [$gate getLocation]]
+    $enable_pin disconnect
+    [$cut findITerm A] connect $enable
+    [$cut findITerm B] connect $scan_mode_n
+    [$cut findITerm Y] connect $cut_net
+    $enable_pin connect $cut_net
+  }
+
+  # NOR of the gated clocks, NAND with the gated scan clock at the root
+  odb::dbInst_destroy $old_root
+  set pll_n  [odb::dbNet_create $block u_clock_control.u_core_mux.pll_n]
+  set scan_n [odb::dbNet_create $block u_clock_control.u_core_mux.scan_n]
+
+  set or_gate [add_cell u_clock_control.u_core_mux.u_or $or_master $root_site]
+  [$or_gate findITerm A] connect $gated_a
+  [$or_gate findITerm B] connect $gated_b
+  [$or_gate findITerm Y] connect $pll_n
+
+  set scan_gate [add_cell u_clock_control.u_core_mux.u_scan_gate $scan_master $root_site]
+  [$scan_gate findITerm A] connect $scan_clock
+  [$scan_gate findITerm B] connect $scan_mode
+  [$scan_gate findITerm Y] connect $scan_n
+
+  set root [add_cell u_clock_control.u_core_mux.u_out $root_master $root_site]
+  [$root findITerm A] connect $scan_n
+  [$root findITerm B] connect $pll_n
+  [$root findITerm Y] connect $root_net
+  global_connect
 }
-
-# NOR of the gated clocks, NAND with the gated scan clock at the root
-odb::dbInst_destroy $old_root
-set pll_n  [odb::dbNet_create $block u_clock_control.u_core_mux.pll_n]
-set scan_n [odb::dbNet_create $block u_clock_control.u_core_mux.scan_n]
-
-set or_gate [add_cell u_clock_control.u_core_mux.u_or $or_master $root_site]
-[$or_gate findITerm A] connect $gated_a
-[$or_gate findITerm B] connect $gated_b
-[$or_gate findITerm Y] connect $pll_n
-
-set scan_gate [add_cell u_clock_control.u_core_mux.u_scan_gate $scan_master $root_site]
-[$scan_gate findITerm A] connect $scan_clock
-[$scan_gate findITerm B] connect $scan_mode
-[$scan_gate findITerm Y] connect $scan_n
-
-set root [add_cell u_clock_control.u_core_mux.u_out $root_master $root_site]
-[$root findITerm A] connect $scan_n
-[$root findITerm B] connect $pll_n
-[$root findITerm Y] connect $root_net
-global_connect
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells
@@ -374,7 +422,7 @@ set legal 0
 set cleared {}
 foreach {reach_um rows} {3 1  6 2  12 4} {
   lappend cleared {*}[clear_fill $edited [expr {$reach_um * $dbu}] $rows]
-  puts "select_eco edit: [llength $edited] cells new or resized, [llength $cleared] fill cells out within $reach_um um and $rows rows"
+  puts "select_eco $pass: [llength $edited] cells new or resized, [llength $cleared] fill cells out within $reach_um um and $rows rows"
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited $inst] < 0} {
       $inst setPlacementStatus LOCKED
@@ -390,14 +438,14 @@ foreach {reach_um rows} {3 1  6 2  12 4} {
     set legal 1
     break
   }
-  puts "select_eco edit: legalizing failed within $reach_um um ($message)"
+  puts "select_eco $pass: legalizing failed within $reach_um um ($message)"
 }
 if {!$legal} {
-  error "select_eco edit: the new cells could not be legalized"
+  error "select_eco $pass: the new cells could not be legalized"
 }
 foreach inst $edited {
   lassign [$inst getLocation] x y
-  puts [format "select_eco edit: %-40s %-24s at (%.3f, %.3f) um" [$inst getName] \
+  puts [format "select_eco $pass: %-40s %-24s at (%.3f, %.3f) um" [$inst getName] \
         [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 place_fill
@@ -428,7 +476,7 @@ foreach name $crossing {
     lappend to_route $name
   }
 }
-puts "select_eco edit: [llength $crossing] nets with wires across the edited cells: [join $crossing { }]"
+puts "select_eco $pass: [llength $crossing] nets with wires across the edited cells: [join $crossing { }]"
 
 foreach name $to_route {
   set net [$block findNet $name]
@@ -436,7 +484,7 @@ foreach name $to_route {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "select_eco edit: [llength $to_route] nets to route again: [join $to_route { }]"
+puts "select_eco $pass: [llength $to_route] nets to route again: [join $to_route { }]"
 global_route -end_incremental
 
-write_db $out/select_edit.odb
+write_db $out/[dict get {edit select_edit hold hold_edit} $pass].odb

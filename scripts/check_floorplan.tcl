@@ -277,8 +277,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $scan_flops"
 check [expr {$scan_flops > 0}] "$scan_flops scan flops"
-check [expr {[llength $plain_flops] == 4 && ![string match *PLL* $plain_flops]}] \
-  "four plain flops, all on the PLL pins: $plain_flops"
+check [expr {[llength $plain_flops] == 12 && ![string match *PLL* $plain_flops]}] \
+  "twelve plain flops, all on the PLL pins: $plain_flops"
 check [expr {[llength $open_enable] == 0}] "every scan enable from scan_enable [lrange $open_enable 0 4]"
 
 # ----------------------------------------------------------------------------

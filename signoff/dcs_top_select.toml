@@ -25,11 +25,12 @@ except = [
   # The root NAND replaces the AO222 of the same name, whose site the new NOR
   # takes, and is legalized in the row above
   "u_clock_control.u_core_mux.u_out",
-  # The PLL A clock gate is resized to ICGx4DC, which does not fit its old
-  # place, and is legalized in the nearest free one
+  # The PLL clock gates are resized to ICGx4DC, which does not fit their old
+  # places, and are legalized in the nearest free ones
   "u_clock_control.u_gate_a.u_icg",
+  "u_clock_control.u_gate_b.u_icg",
 ]
-reason = "the ECO edits release 1.2's routed database: ports, pins and outline stay, the new select cells are added beside the root, and no cell of release 1.2 moves but the root and the resized PLL A clock gate"
+reason = "the ECO edits the routed database of the base design: ports, pins and outline stay, the new select cells are added beside the root, and no cell of the base design moves but the root and the two resized PLL clock gates"
 
 # ----------------------------------------------------------------------------
 # Modes

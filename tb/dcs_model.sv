@@ -11,6 +11,10 @@ package dcs_model_pkg;
   localparam int CHANNELS = 8;
   localparam bit [31:0] ID_VALUE = 32'h4443_5301;
 
+  // The PLL select settles within 10 cycles of the slower PLL once both run,
+  // so the core clock and its reset are judged only from then at power-up
+  localparam real SELECT_SETTLE_NS = 16.0;
+
   localparam int P_IN = 0;
   localparam int P_OP = 1;
   localparam int P_EX = 2;
@@ -188,6 +192,7 @@ package dcs_model_pkg;
 
     // reset and bookkeeping
     bit        checking;
+    int        settled_edges;
     bit        rst_pin;
     int        rst_edges;
     bit        rst_late_ok;
@@ -209,6 +214,7 @@ package dcs_model_pkg;
       s = reset_state();
       s.in_reset = 1;
       checking = 0;
+      settled_edges = 0;
       op_active = 0;
       op_id = 0;
       op_addr = 0;
@@ -715,6 +721,8 @@ package dcs_model_pkg;
       cycles++;
       edge_miss = '0;
       rst_edges = edges;
+      if (t >= SELECT_SETTLE_NS)
+        settled_edges++;
       observe_edge(rv, rd, ready, ev, ed);
       edge_time = t;
       if (op_active && t > op_req_time)
@@ -755,7 +763,7 @@ package dcs_model_pkg;
             commit_fx(fb);
           end
         end
-        if (!checking && rst_pin && rst_edges >= 8)
+        if (!checking && rst_pin && rst_edges >= 8 && settled_edges >= 8)
           checking = 1;
         if (checking)
           check_now(ready, ev, ed, $sformatf("edge %0d after core_rst_n %0s: ", rst_edges, rst_pin ? "fell" : "rose"));
