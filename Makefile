@@ -199,16 +199,16 @@ SIGNOFF := signoff run signoff/dcs_top.toml
 # Full sign-off of the final design
 # ----------------------------------------------------------------------------
 
-# make signoff builds and judges the final design, release 1.3: release
-# 1.2's stages to its final database (flow/backend.mk), then the select ECO
+# make signoff builds and judges the final design, release 1.4: the base
+# design's stages to its final database (flow/backend.mk), then the select ECO
 # on it to GDS (flow/select_eco.mk), then the sign-off command on
 # signoff/dcs_top_select.toml beside the own checks of the ECO's database and
 # of its patched RTL (select-signoff). Its exit status and last lines are the
 # final design's verdict. SIGNOFF_FLAGS passes --record or --release.
 #
-# make signoff-1.2 judges release 1.2's database by signoff/dcs_top.toml with
-# release 1.2's own checks, for the record of that release; its rate switch
-# test on the routed netlist is that database's known miss.
+# make signoff-1.2 judges the base design's database by signoff/dcs_top.toml
+# with its own checks. At commit ad2c805 and earlier that database is release
+# 1.2, whose rate switch test on the routed netlist is its known miss.
 .PHONY: signoff signoff-1.2 signoff-run own-checks
 
 # The own checks run beside the sign-off command, whose jobs take 12 of the

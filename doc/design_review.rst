@@ -150,10 +150,20 @@ Mutant survivors
 ================
 
 The mutants check of ``signoff`` draws 30 mutants over the whole design and 20 over the
-control logic. On release 1.4's RTL the bench leaves two survivors in the first set and one
-in the second (28 of 30 and 19 of 20).
+control logic. The draw follows the RTL's text, so the two configurations draw
+differently: on release 1.4's RTL (``signoff/dcs_top.toml``, the CI run) the bench leaves
+two survivors in the first set and one in the second (28 of 30 and 19 of 20), and on the
+patched RTL of the final design (``signoff/dcs_top_select.toml``, run 13) three and one
+(27 of 30 and 19 of 20). The survivors are the four mutants below, numbered as in the
+second draw.
 
-Mutants 21 and 104 lie in the reset of entry 6 of ``u_coprocessor.op_write`` (mutant 21
+Mutant 6 holds bit 2 of ``u_decode.lk_slot.kind`` at 0. Only a history slot has that bit
+set, and past the coprocessor, which reads the history banks, the slot kind is compared
+only with the decode kind (2) and the branch kind (3). A history slot (4) and the slot
+that the mutant makes of it (0) match neither, and the host port never issues the kinds 5
+to 7, so no input can show the mutant.
+
+Mutants 22 and 104 lie in the reset of entry 6 of ``u_coprocessor.op_write`` (mutant 22
 sends that reset write to entry 2, mutant 104 drops it). The entry then keeps
 its write select through a core reset. No port can show this, because the select acts
 only through the register file write at the first stage edge after release, and that

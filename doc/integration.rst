@@ -240,7 +240,7 @@ tree, transparent while the clock is low) sits where the chain passes into the
 ``core_clk`` flops. It holds the last ``reg_clk`` bit for half a ``scan_clk`` period
 (5 ns), which covers any difference between the two trees. Each flop passes its QN output
 to the next scan input, so a chain of L flops inverts L times, and a chain of odd length
-returns the complement of what was shifted in. The chain lengths of run 7 are given in
+returns the complement of what was shifted in. The chain lengths of run 13 are given in
 section 10. The order of every chain, ``scan_in`` first, is in
 ``build/flow/reports/scan_chains.txt``, which is written with the database that is handed
 off.
@@ -289,7 +289,7 @@ The specification allows the block's own grid 3% of the supply per rail (21 mV),
 the drops of the chip grid and of the block grid add. The analysis is static, in
 ``func_hi``, with the cell power from the activity of the testbench workload and the
 SRAM power from their Liberty models and the configured power of 3 mW per 256x64 and
-2 mW per 256x32 macro. The figures of run 7 are given in section 10.
+2 mW per 256x32 macro. The figures of run 13 are given in section 10.
 
 Hand-off views
 ==============
@@ -321,53 +321,53 @@ East pin order      ``east_pin_order.txt``                          Section 4
 
 The scan chain order is in ``build/flow/reports/scan_chains.txt``.
 
-Status of run 8
-===============
+Status of run 13
+================
 
-Run 8 is run 7's routed database of commit e310cba, built from a clean checkout with the
-clock path of section 2, with the ECO of commit 8328c9a and the threshold swaps of commit
-3e6ee47. Run 9 rebuilt it from an empty build folder at commit 239dfc3, and its final
-database, DEF and netlist came out byte for byte equal, so the figures below hold for both
-runs. The figures that chip integration uses are listed below.
+Run 13 built release 1.4 at commit f235caf: the base design from synthesis in an empty
+build folder, and the select ECO of the specification's section 13.1 with its hold pass.
+The figures that chip integration uses are listed below. The mean arrivals are those of
+the port budgets (section 3), midway between early and late arrival over the flops of the
+tree with the SRAMs left out, from the sign-off run's clocks check.
 
 =========================================  ================================================  ============================
-Quantity                                   Run 8                                             Measured by
+Quantity                                   Run 13                                            Measured by
 =========================================  ================================================  ============================
-Mean ``core_clk`` arrival, ``func_hi``     282.7 ps at SS, 221.4 at TT, 189.6 at FF          ``signoff`` clocks
-Mean ``core_clk`` arrival, ``func_lo``     281.2 ps at SS, 220.1 at TT, 188.5 at FF          ``signoff`` clocks
-Mean ``reg_clk`` arrival                   138.8 ps at SS, 108.0 at TT, 92.5 at FF           ``signoff`` clocks
-Mean ``scan_clk`` arrival, ``scan_shift``  279.8 ps at SS, 220.1 at TT, 188.7 at FF          ``signoff`` clocks
-Insertion to flop or SRAM, late at SS      284.4 to 334.1 ps (mean 306.1) in ``func_hi``,    ``make check-insertion``
-                                           282.5 to 332.2 ps (mean 304.3) in ``func_lo``
-Insertion, pin to select output, SS        55.5 ps in ``func_hi``, 53.6 ps in ``func_lo``    ``make check-insertion``
-Skew within ``core_clk``                   49.7 ps in both modes                             ``make check-insertion``
-Mean insertion difference of modes         1.9 ps                                            ``make check-insertion``
-Worst setup slack                          +10.8 ps (``func_hi``, SS)                        ``signoff``
-Worst hold slack                           +5.0 ps (``scan_shift``, FF)                      ``signoff``
+Mean ``core_clk`` arrival, ``func_hi``     285.2 ps at SS, 222.2 at TT, 189.6 at FF          ``signoff`` clocks
+Mean ``core_clk`` arrival, ``func_lo``     284.6 ps at SS, 221.6 at TT, 189.0 at FF          ``signoff`` clocks
+Mean ``reg_clk`` arrival                   143.8 ps at SS, 112.0 at TT, 95.9 at FF           ``signoff`` clocks
+Mean ``scan_clk`` arrival, ``scan_shift``  277.0 ps at SS, 217.7 at TT, 186.6 at FF          ``signoff`` clocks
+Insertion to flop or SRAM, late at SS      291.2 to 337.6 ps (mean 311.6) in ``func_hi``,    ``make check-insertion``
+                                           290.8 to 337.2 ps (mean 311.2) in ``func_lo``
+Skew within ``core_clk``                   46.4 ps in both modes                             ``make check-insertion``
+Mean insertion difference of modes         0.4 ps                                            ``make check-insertion``
+Worst setup slack                          +5.5 ps (``func_hi``, SS)                         ``signoff``
+Worst hold slack                           +9.1 ps in the functional modes (FF), +3.3 ps     ``signoff``
+                                           in ``scan_shift`` (FF)
+Rate switch, shortest phase at the root    588.037 ps at SS, 588.111 ps at FF on the         ``make check-rate-switch-gate``
+                                           routed netlist with SDF
 Core rows                                  146.34 x 190.08 um from (2.052, 2.160) um         Routed database
-Scan chains                                889 flops in chains 0 to 6, 886 in chain 7,       ``scan_stitch``,
-                                           106 ``reg_clk`` flops ahead of the lockup         ``make check-scan-shift``
+Scan chains                                889 flops in chains 0 to 6, 887 in chain 7,       ``scan_stitch``,
+                                           107 ``reg_clk`` flops ahead of the lockup         ``make check-scan-shift``
                                            latch, every chain shifts a pattern through
-Power, workload in ``func_hi`` at TT       75.1 mW, 61.1 mW of it in the SRAMs               ``signoff`` power
+Power, workload in ``func_hi`` at TT       75.2 mW, 61.0 mW of it in the SRAMs               ``signoff`` power
 Static IR drop                             1.39% (9.7 mV)                                    ``signoff`` ir
 =========================================  ================================================  ============================
 
-The recorded sign-off of run 8 ended in SIGNOFF PASS. The block is not signed off as a
-whole, because the rate switch test of the routed netlist misses its floor. That item and
-the limits of the checks are listed below with what they mean for integration.
+The recorded sign-off of run 13 ended in SIGNOFF PASS, and ``--release`` passed with every
+group. Every own check passed but one item of the floorplan check, the utilization of the
+placed base design (51.2% against 53% within 1.5 points, while the routed layout is at
+53.09%), so the block is not signed off as a whole while that item stands. The limits of
+the checks are listed below with what they mean for integration.
 
 =========================  ===============================================  ==================================
-Item                       Run 8                                            For integration
+Item                       Run 13                                           For integration
 =========================  ===============================================  ==================================
-Rate switch phase          581.0 ps at SS and 585.7 ps at FF on run 8's     The core clock's low phase is
-                           netlist against 588 ps, the low phase, in        shorter than the PLL's by up to
-                           steady ``pll_a`` and in every switch. The        7.2 ps at SS
-                           clock gate and select lose 7.4 ps at SS
-                           alone (``make duty-study``)
+Rate switch phase          588.037 ps at SS against 588 ps, for the         The PLL edge window and duty
+                           specified PLL driver                             cycle of section 2 hold
 Capture mode               Not constrained                                  Capture at 100 MHz is untimed
-Checks of limited scope    DRC ran on 64 of the die's 320 windows. LVS      Chip-level DRC and LVS must
-                           traced metal to cell pins without device         cover the block
-                           extraction. Equivalence compared only with
+Checks of limited scope    LVS traced metal to cell pins without device     Chip-level DRC and LVS must
+                           extraction. Equivalence compared only with       cover the block
                            ``scan_mode`` and ``scan_enable`` at 0
 SRAM models                Typical only, with a 10% derate                  Timing and power of the SRAM
                                                                             paths are estimates

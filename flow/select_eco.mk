@@ -1,10 +1,11 @@
 # ============================================================================
 # select_eco.mk
-# Core clock select ECO on release 1.2, to GDS
+# Core clock select ECO on the base design, to GDS
 # ============================================================================
 
 # Included by the root Makefile after flow/backend.mk. The ECO starts from
-# release 1.2's final database, which the rules above rebuild unchanged.
+# the base design's final database, which the rules above rebuild as their
+# inputs require.
 
 SELECT     := build/select_eco
 SELECT_TCL := flow/select_eco.tcl $(BACKEND_TCL) $(KIT)
@@ -104,13 +105,13 @@ $(SELECT)/final.gds: $(SELECT)/final.odb $(SELECT)/klayout.lyt
 SELECT_SIGNOFF := signoff run signoff/dcs_top_select.toml
 
 # The layout checks read the ECO's database, the RTL checks its patched copy.
-# The floorplan check reads release 1.2's placed database, as release 1.2's
-# own checks do, since it measures utilization without fill and the sign-off
+# The floorplan check reads the base design's placed database, as the base
+# design's own checks do, since it measures utilization without fill and the sign-off
 # frozen check holds the ECO to that floorplan (ports, pins, pin order,
 # outline and placement).
 #
 # make signoff is this target. Its last lines give the verdict of the
-# sign-off command and of the own checks on the final design, release 1.3.
+# sign-off command and of the own checks on the final design, release 1.4.
 select-signoff: $(SELECT)/final.gds
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -k select-own-checks > build/signoff/select_own_checks.log 2>&1 & checks=$$!; \
@@ -118,7 +119,7 @@ select-signoff: $(SELECT)/final.gds
 	 $(MAKE) --no-print-directory select-signoff-run || command=FAIL; \
 	 wait $$checks || own=FAIL; \
 	 cat build/signoff/select_own_checks.log; \
-	 echo "== Final design, release 1.3 ($(SELECT)/final.odb)"; \
+	 echo "== Final design, release 1.4 ($(SELECT)/final.odb)"; \
 	 echo "sign-off command, signoff/dcs_top_select.toml $(SIGNOFF_FLAGS): $$command"; \
 	 echo "own checks: $$own"; \
 	 test $$command = PASS && test $$own = PASS
@@ -146,7 +147,7 @@ select-own-gate: $(SELECT)/final.gds
 # Duty study under routed conditions
 # ----------------------------------------------------------------------------
 
-# Reads release 1.2's database and the extraction that the rate switch test
+# Reads the base design's database and the extraction that the rate switch test
 # writes for it
 duty-study-routed: $(RSG_OUT)/sdf/slow.sdf $(RSG_OUT)/sdf/fast.sdf
 	rm -rf build/duty_routed
@@ -158,7 +159,8 @@ duty-study-routed: $(RSG_OUT)/sdf/slow.sdf $(RSG_OUT)/sdf/fast.sdf
 # ----------------------------------------------------------------------------
 
 # make handoff writes the views of the ECO's database, the final design, into
-# build/handoff (flow/handoff.mk); make handoff-1.2 those of release 1.2.
+# build/handoff (flow/handoff.mk); make handoff-1.2 those of the base design,
+# which is release 1.2 at commit ad2c805 and earlier.
 .PHONY: handoff-1.2
 
 handoff-1.2: $(FLOW)/final.gds
@@ -170,7 +172,7 @@ handoff-1.2: $(FLOW)/final.gds
 # ----------------------------------------------------------------------------
 
 # The rate switch test's extraction of the ECO's database, measured as the
-# study measures release 1.2
+# study measures the base design
 SELECT_RSG := $(SELECT)/checks/rate_switch_gate
 
 select-duty: $(SELECT)/final.odb

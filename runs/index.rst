@@ -35,6 +35,9 @@ Run  Commit   Stage reached  WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Ar
 10   3bef652  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.2 again and the select ECO`_
 11   84c3936  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.3 through one make signoff`_
 12   ad2c805  ECO sign-off   +10.8       0.0        +8.8     0         0      7,724       `Release 1.3 through one make signoff`_
+13   c386bd5  global route   -54.9       n/a        +9.9     0         n/a    n/a         `Release 1.4, the four function mends`_
+13   c386bd5  detail route   +22.1       n/a        n/a      0         0      n/a         `Release 1.4, the four function mends`_
+13   f235caf  ECO sign-off   +5.5        0.0        +3.3     0         0      7,638       `Release 1.4, the four function mends`_
 ===  =======  =============  ==========  =========  =======  ========  =====  ==========  =============================================
 
 Run 4's hold at sign-off is the worst of every mode and corner (``scan_shift``
@@ -64,6 +67,10 @@ commit that fixed them, passed and is release 1.3 of record. Both rebuilt releas
 the ECO with run 10's figures, and hold is again the worst of every mode and corner.
 The hold buffers, the core skew and the select ECO's route on these databases are measured
 in `Study of hold buffers, core skew and the ECO route`_.
+Run 13 built release 1.4 from synthesis, since its RTL changed, in an empty build folder.
+Its global route figure is the worst setup after the hold passes and their worst hold
+(``scan_shift`` at FF), and its detailed route figure the ECO's extraction before its
+repairs. Its sign-off hold is the worst of every mode and corner, ``scan_shift`` at FF.
 
 .. _First synthesis and entry count: 001_entry_count.rst
 .. _Placement at six entries: 002_placement_six_entries.rst
@@ -77,3 +84,4 @@ in `Study of hold buffers, core skew and the ECO route`_.
 .. _Release 1.2 again and the select ECO: 010_select_eco.rst
 .. _Release 1.3 through one make signoff: 011_release_1_3_chain.rst
 .. _Study of hold buffers, core skew and the ECO route: 012_respin_study.rst
+.. _Release 1.4, the four function mends: 013_release_1_4.rst
