@@ -401,7 +401,7 @@ Clock         Period                  Modes                     Source
 
 The three modes use one netlist and one layout, as listed below. In the functional modes
 ``scan_mode`` and ``scan_enable`` are held at 0 by case analysis, and the enable of the
-unselected gate is held off at its synchronizer output.
+unselected gate is held off at its enable pin.
 
 ==============  =====================  =====================  ================================
 Mode            Core tree              Register tree          Use
@@ -609,7 +609,7 @@ ports drive their clock gates directly. The tree is built for ``core_clk`` from 
 select output with wires estimated on M5, so gated and free branches are balanced
 together. Each SRAM clock pin is driven by its own copy of its stage's clock gate, placed
 beside the pin, so that the SRAMs are sinks of the register tree like the flops. The port
-registers are balanced to within 30 ps of the mean arrival. The select synchronizers hang
+registers are balanced to within 30 ps of the mean arrival. The select flops hang
 on their own buffers at each clock pin, away from the path into the clock gates.
 
 Every cell on the clock path (clock gates, select, test mux, tree buffers) is SLVT, with
@@ -704,7 +704,7 @@ Scan
 ====
 
 Eight scan chains run on ``scan_clk`` in ``scan_shift``, from ``scan_in[k]`` to
-``scan_out[k]``. Every functional flop is a scan flop except the four select flops on
+``scan_out[k]``. Every functional flop is a scan flop except the twelve select flops on
 ``pll_a`` and ``pll_b``. Clock gates take ``scan_enable`` as their test enable. The
 ``reg_clk`` flops lead one chain, and a lockup latch (``DLLx1``, clocked by the
 ``reg_clk`` tree) sits where that chain passes into the ``core_clk`` tree. The latch holds
