@@ -366,7 +366,6 @@ module dcs_tb;
     host_tick();
 
   task automatic host_tick();
-    string why;
     int    reg_edges;
     int    core_edges;
     reg_edges = int'(rises_r - reg_rst_mark);
@@ -412,16 +411,7 @@ module dcs_tb;
           if (debug)
             $display("%0t host done rdata %08h (core cycle %0d, pause %0d, applied %0d)", $time, host_rdata, core_cycles,
                      model.s.pause_q, model.op_applied);
-          why = model.op_complete(host_rdata, rise_r - 2.0 * period_r);
-          if (why != "")
-            bench_fail(why);
-          if (!host_we) begin
-            hrdata_exp = host_rdata;
-            h_reads++;
-          end
-          h_last = host_rdata;
-          h_done++;
-          hstate = 2;
+          host_done();
         end
         // withdrawn: host_req falls once the port has taken the access
         else if (h_withdraw) begin
@@ -436,16 +426,7 @@ module dcs_tb;
       3: begin
         htimer++;
         if (host_ack) begin
-          why = model.op_complete(host_rdata, rise_r - 2.0 * period_r);
-          if (why != "")
-            bench_fail(why);
-          if (!host_we) begin
-            hrdata_exp = host_rdata;
-            h_reads++;
-          end
-          h_last = host_rdata;
-          h_done++;
-          hstate = 2;
+          host_done();
         end
         else if (htimer > 60)
           bench_fail($sformatf("%0s %08h withdrawn after the port took it, not acknowledged within 60 reg_clk edges",
@@ -481,6 +462,22 @@ module dcs_tb;
       htimer = 0;
     end
     hack_prev = host_ack;
+  endtask
+
+  // An acknowledged access: checked against the model, a read also sets the
+  // value that host_rdata must hold
+  task automatic host_done();
+    string why;
+    why = model.op_complete(host_rdata, rise_r - 2.0 * period_r);
+    if (why != "")
+      bench_fail(why);
+    if (!host_we) begin
+      hrdata_exp = host_rdata;
+      h_reads++;
+    end
+    h_last = host_rdata;
+    h_done++;
+    hstate = 2;
   endtask
 
   // ==========================================================================
