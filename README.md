@@ -119,8 +119,7 @@ part of the stage's stamp, so `make signoff` places again in full.
 CI builds no routed netlist, so it leaves out every check that needs one: the
 rate switch and `scan_mode` benches with SDF, the insertion, cell mix and scan
 shift checks, and the full sign-off. `make signoff` runs them. A clean clone
-of commit f235caf passed `.ci/run` with an empty `HOME` in about 14 minutes,
-beside run 13's select ECO on the same machine.
+of commit 370784a passed `.ci/run` with an empty `HOME` in 4 minutes.
 
 ## Sign-off
 
